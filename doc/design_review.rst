@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from
+the same two documents. Each finding below was worked as a concrete failing
+case. The table gives the fix that the design carries and the test or run
+that covers it. Bench runs are named by their ``+test=`` plusarg.
+
+First review
+------------
+
+===== ======== ========================================== ========================================== ==========================================
+#     severity failing case                               fix                                        test or run
+===== ======== ========================================== ========================================== ==========================================
+R1    serious  A node waits in a skid buffer behind a     The dispatcher is the ordering point. A    ``ordering``: node held in a skid and load
+               full tile while a ray load for its slot    load waits for older nodes of its slot     one cycle later, node one cycle after the
+               arrives and is applied first, so the node  and an empty entry, the tile returns       load, both in one cycle. ``random``: ray
+               reads the new ray.                         ray-done, younger nodes wait for it.       loads mixed into traffic.
+R2    serious  Port 1 holds node A for a ray behind a     Each skid entry records its age against    ``ordering``: the directed case and random
+               blocked head, port 0 takes node B for the  the other port. A head waits while the     same-tag pairs with a per-ray order check.
+               same ray later and sends it first.         other port holds an older node of its ray.
+R3    serious  One register per merge level halves the    Every merge level and the output stage is  ``backpressure``: ready low for 500 cycles
+               result rate, and passing ready through     a two-entry skid buffer, ready from flops. and released. ``workload``: 2 per cycle.
+               three levels misses timing.                                                           Placed timing of ``res*_ready``.
+R4    serious  ``ray_ready`` depends on ``ray_config``    Every ray-port transfer is registered at   ``config``: packet mid-workload. Placed
+               in the same cycle, or starves.             the west edge. A waiting packet closes the timing shows no path from ``ray_config``
+                                                          node ports and is applied when the older   to ``ray_ready``.
+                                                          nodes are done.
+R5    serious  A tag for a missing tile or for slot 6 or  Reserved tags are decoded at intake and    ``reserved`` at 16 tiles, and the 12-tile
+               7 blocks a port or indexes past an array.  answered by a responder in the top.        simulation. Four-state run with no X on
+                                                          Reserved ray loads are dropped.            the control outputs.
+R6    serious  Head-of-line blocking behind a full tile   One node buffer entry per ray slot (six    ``workload`` reads at least 1,990 per
+               limits random traffic to about 1.65 tests  per tile) and a busy bit per slot. The     kilocycle. ``pairing`` prints its own
+               per cycle.                                 sustained rule is stated.                  figure as information.
+R7    serious  The front end of node N+1 overwrites the   The slab stage keeps its own copy of the   ``back_to_back``: nodes with different
+               rotated origin while node N still tests    rotated origin, direction signs and        origins on one tile, checked against the
+               its last children.                         reciprocals, loaded with child 0.          model.
+R8    serious  Rounding order was ambiguous, and "never   The difference and direction are rounded   Both cases in the known-answer file, run
+               misses a true hit" was false for the       to 16 bits first, products and sums are    by the model check and by ``known``.
+               rotation.                                  exact, one rounding follows. The
+                                                          conservative claim starts after rotation.
+R9    serious  The node bus carried no slot.              Each port's slot rides the bus; the tile   ``back_to_back``: two slots of one tile
+                                                          returns the slot and the merge adds the    with different rays. First top global
+                                                          tile number.                               route at the bus width.
+R10   serious  Tile supply pins only at the tile ends     Tile supply pins are the M6 stripes along  Tile and top IR runs (not yet run).
+               leave edge tiles with four times the drop. their length, joined from M8 above.
+R11   minor    The spine had fewer tracks than counted.   Spine widened to 48 um.                    Per-layer congestion over the spine in the
+                                                                                                     top global-route probe.
+R12   minor    The cell ceilings were misread against     The plan states ``cells`` and the 1.5      ``signoff run --only size`` on the first
+               sign-off's size check.                     times ratio; the outline follows the       netlists.
+                                                          synthesized area.
+R13   minor    Slice words swapped to wider scan flops    Slice flops are placed at their final      Slice displacement report after placement.
+               and upsized drift off their sites.         scan-flop size and kept from resizing.
+===== ======== ========================================== ========================================== ==========================================
+
+Second review
+-------------
+
+===== ======== ========================================== ========================================== ==========================================
+#     severity failing case                               fix                                        test or run
+===== ======== ========================================== ========================================== ==========================================
+S1    serious  A node and a ray load for one free ray are Each skid entry carries a mark set when it ``ordering``: node and load in one cycle,
+               accepted in one cycle. The node waits for  is accepted after the pending ray-port     and the node queued behind another head.
+               the pending load and the load waits for    packet. Only marked entries wait for the
+               the older node, so both ports hang.        load, and the load waits only for
+                                                          unmarked ones.
+S2    serious  Three nodes for slot 6 of a busy tile in   Reserved tags go to a responder in the     ``reserved``: slot 6 and 7 nodes in
+               a row have no storage or flow control, so  top, and the head is held in its skid      consecutive cycles while results are
+               an answer is lost and traversal hangs.     while the responder is full. The reserved  stalled.
+                                                          flag on the node bus is removed.
+S3    serious  A node accepted one cycle after a packet   Nodes accepted after the packet are        ``config``: closed-to-open packet followed
+               that switches to open intervals is tested  marked and held in their skid buffers      by a node one cycle later, with a child
+               under the old closed rule.                 until the packet is applied.               whose entry equals its exit.
+S4    serious  Spending the ten spare latency cycles      The loop of latency plus the 12-cycle      ``workload`` includes the 12-cycle
+               stretches a ray's loop to 50 cycles and    traversal step must stay within 48         traversal delay. ``latency`` reports 29.
+               the rate to 1.92 tests per cycle.          cycles, so latency is held at 36 or less.
+S5    serious  With sorting disabled nothing defines the  ``res_dist`` is the least entry distance   ``config``: sort disabled with hits at 9
+               nearest entry distance.                    over hit children in both modes, kept by a and 4 returns 4.
+                                                          running minimum outside the sorter's
+                                                          gated clock.
+===== ======== ========================================== ========================================== ==========================================
+
+Changes after the review
+------------------------
+
+Two changes to the reviewed plan were made during the RTL and went through
+the same cases.
+
+* The take wires are registered, so the dispatch decision and the node bus
+  need their own register stage. A dispatch register per port now drives the
+  node bus. Latency rises from 28 to 29 cycles, inside the 36-cycle bound of
+  S4. Case S1 and R2 are unchanged because the ordering decisions are taken
+  at the skid heads.
+* The reserved flag is no longer on the node bus (S2), which is now
+  2 x (576 + 3) = 1,158 wires.

@@ -1,0 +1,153 @@
+Parinacota-OBT interface
+========================
+
+The block has two node request ports, one ray-load port that also carries
+configuration packets, and two result ports. Every port is a valid/ready
+handshake on the rising edge of ``clk``: a transfer happens in a cycle where
+valid and ready are both high. Every ready output comes straight from a flop,
+and no input reaches any ready output combinationally. This note gives what
+is seen at the ports and at the registers a user can set, including the
+outcome wherever two requests meet on one ray, tile or resource. The
+arithmetic of a node test is defined in the specification
+(*Parinacota-OBT specification*, sections Data formats and Arithmetic).
+
+Ports
+-----
+
+=============== ===== ===== ==================================================
+port            dir   width meaning
+=============== ===== ===== ==================================================
+``clk``         in    1     the only clock, 889 ps in function mode
+``rst_n``       in    1     synchronous reset, active low
+``node0_valid`` in    1     node request on port 0
+``node0_ready`` out   1     port 0 can take a node
+``node0_tag``   in    7     ray tag ``{tile[3:0], slot[2:0]}``
+``node0_data``  in    576   the node
+``node1_*``     ...   ...   as ``node0_*``, port 1
+``ray_valid``   in    1     ray load or configuration packet
+``ray_ready``   out   1     the west register is empty
+``ray_config``  in    1     1: configuration packet, 0: ray load
+``ray_tag``     in    7     ray tag of a load (ignored for a packet)
+``ray_data``    in    256   the ray, or the packet
+``res0_valid``  out   1     result for tiles 0 to 7
+``res0_ready``  in    1     the consumer takes the result
+``res0_tag``    out   7     tag of the node answered
+``res0_hit``    out   8     bit c set when child c is hit
+``res0_order``  out   24    children in sorted order, position k in bits 3k+2:3k
+``res0_dist``   out   32    nearest entry distance, FP32
+``res1_*``      ...   ...   as ``res0_*``, tiles 8 to 15
+``scan_en``     in    1     scan shift enable (0 in function mode)
+``scan_in``     in    32    scan chain inputs
+``scan_out``    out   32    scan chain outputs
+=============== ===== ===== ==================================================
+
+The ray tag names the tile that owns the ray and one of its six ray slots. A
+tag with slot 6 or 7, or with a tile number at or above ``TILES``, is
+reserved.
+
+Node and result
+---------------
+
+A node accepted on either port is tested against the ray held in the slot
+that its tag names, with the configuration in force when the node was
+accepted. Exactly one result returns for every accepted node, on ``res0``
+for tile numbers 0 to 7 and on ``res1`` for 8 to 15, with the node's tag.
+The result fields are defined in the specification (Result).
+
+A node with a reserved tag is answered by the top without a test: hit mask 0,
+identity order and the configured miss distance, on the result port of its
+tag's tile group. A reserved tag never blocks other traffic for longer than
+the responder takes to drain, and never hangs a port.
+
+Ray load
+--------
+
+A ray load (``ray_config`` low) writes the 256-bit ray into the slot that
+``ray_tag`` names. The ray format is in the specification (Data formats). A
+load with a reserved tag is accepted and dropped. A ray slot that has never
+been loaded since reset holds an unknown ray, so a node for it returns an
+unspecified but well-formed result (no X reaches a port).
+
+Configuration packet
+--------------------
+
+A packet is a transfer on the ray port with ``ray_config`` high. The tag is
+ignored.
+
+============== ======================================== =============
+bits           field                                    reset value
+============== ======================================== =============
+31:0           miss distance, FP32, returned bit for    0x7F800000
+               bit when no child hits
+32             closed interval (1: entry equal to exit  1
+               is a hit)
+33             sort enable (0: identity order)          1
+255:34         ignored
+============== ======================================== =============
+
+Ordering
+--------
+
+The block is the ordering point for each ray. The outcome of every case in
+which requests meet is fixed as follows.
+
+=============================================== ===============================================
+case                                            outcome
+=============================================== ===============================================
+two nodes of one ray                            answered in acceptance order; in one cycle
+                                                node0 counts first
+nodes of different rays                         results may come in any order
+both ports name one tile in one cycle           both are accepted; the older goes to the tile
+                                                first and the younger one cycle later
+ray load and an older node of its slot          the node is tested with the old ray
+ray load and a younger node of its slot         the node is tested with the new ray
+node and ray load accepted in one cycle         the node counts first (old ray)
+configuration packet and older nodes            the older nodes see the old configuration
+configuration packet and younger nodes          the younger nodes see the new configuration
+node and packet accepted in one cycle           the node counts first (old configuration)
+reserved tag on a busy tile or result port      answered by the responder; other traffic keeps
+                                                flowing
+result port held off (ready low)                nothing is lost; the block stops accepting
+                                                nodes once its queues are full
+=============================================== ===============================================
+
+While a configuration packet waits in the west register, both node ready
+outputs are low from the next cycle on. A node accepted in the cycle after
+the packet (before ready falls) is younger than the packet. It is held in
+its skid buffer until the packet is applied, so it sees the new
+configuration. The packet is applied once every older node has left the
+tiles, and the node ports then reopen. With the block idle, a packet is
+applied within 4 cycles of its acceptance.
+
+A ray load waits until every older node of its slot has been tested, then
+takes four cycles on the internal ray bus. Younger nodes of that slot wait
+for it. The ray port accepts the next transfer after the load is written.
+
+Throughput and latency
+----------------------
+
+A tile completes one node every 8 cycles, so 16 tiles give two node tests per
+cycle. Two tests per cycle are sustained when
+
+* every ray has at most one node in flight,
+* the next node of a ray arrives 12 cycles after its result (the traversal
+  step), and
+* the two node ports name different tiles in each cycle.
+
+A same-tile pair in one cycle costs the younger node one cycle. The latency
+from node acceptance to the first cycle of its result, without contention, is
+29 cycles (the specification's limit is 38). A ray's loop of latency plus
+traversal step (41 cycles) must stay within a tile's work for six rays
+(48 cycles), so the latency must not grow beyond 36 cycles.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and resets the whole block. It must
+be held low for at least 4 consecutive cycles. While it is low, and for the
+cycles that it takes to reach every tile after it rises, every ready output
+is low and every valid output is low, so no port accepts or offers a transfer
+while the logic behind it is in reset. After reset, every ray slot is
+unknown, the configuration has its reset values and no node is in flight. A
+reset in mid-traffic drops every node, ray load and packet in flight, and no
+result of a node accepted before the reset appears after it.

@@ -1,0 +1,267 @@
+Parinacota-OBT specification
+============================
+
+Parinacota-OBT tests one oriented BVH node against one ray. The node carries
+an FP32 origin, a rotation of nine signed 8-bit entries scaled by 2^-7, three
+power-of-two axis scales and eight child boxes given as 8-bit grid offsets in
+the node frame. The block returns which children the ray hits, the hit
+children sorted by entry distance, and the nearest entry distance. It is built
+as ``TILES`` identical hardened tiles (``obt_tile``, 16 by default) under one
+top level (``obt_top``) in ASAP7, clocked at 1.125 GHz (889 ps).
+
+The ports, handshakes and ordering rules are in the interface note
+(*Parinacota-OBT interface*). This document defines the arithmetic, the
+pipeline, the floorplan and the clocking. The reference model
+(``tb/obt_model_pkg.sv``) implements the arithmetic section bit for bit.
+
+Data formats
+------------
+
+Node (576 bits)
+~~~~~~~~~~~~~~~
+
+============  ===========================================================
+bits          field
+============  ===========================================================
+95:0          origin x, y, z, FP32 (x in 31:0)
+167:96        rotation r00 .. r22, row major, signed 8-bit, value r/128;
+              entry r(i,j) is at bit 96 + 8(3i + j)
+191:168       axis scale exponents s_x, s_y, s_z, signed 8-bit (x in 175:168)
+575:192       children 0 .. 7, 48 bits each, child c at bit 192 + 48c
+============  ===========================================================
+
+A child holds six unsigned 8-bit grid offsets, low to high bit: lo x, lo y,
+lo z, hi x, hi y, hi z. Plane ``a`` of child ``c`` lies at
+``P_lo = lo(c,a) * 2^s_a`` and ``P_hi = hi(c,a) * 2^s_a`` in the node frame.
+Both values are exact.
+
+Ray (256 bits)
+~~~~~~~~~~~~~~
+
+========  ===============================================
+bits      field
+========  ===============================================
+95:0      origin x, y, z, FP32
+191:96    direction x, y, z, FP32
+223:192   t_min, FP32
+255:224   t_max, FP32
+========  ===============================================
+
+Working formats
+~~~~~~~~~~~~~~~
+
+The datapath uses three internal formats. Each value is zero or
+``(-1)^sign * m * 2^e`` with the significand ``m`` normalized to its width and
+an integer exponent ``e``. The exponent fields are wide enough that no step can
+overflow or underflow for any finite FP32 input, so no internal step
+saturates.
+
+======  ==========================  ==================  ==================
+name    use                         significand m       exponent e
+======  ==========================  ==================  ==================
+W16     rotation inputs and         2^15 <= m < 2^16    10-bit signed
+        outputs, plane numerators
+R12     reciprocals                 2^11 <= m < 2^12    10-bit signed
+D24     slab distances              2^23 <= m < 2^24    11-bit signed,
+                                                        and +inf, -inf
+======  ==========================  ==================  ==================
+
+A zero in W16, R12 or D24 has no sign. Bounds: a W16 value from FP32 lies in
+2^-164 .. 2^113, a rotated value in 2^-171 .. 2^115, a reciprocal in
+2^-132 .. 2^172 and a slab distance in 2^-333 .. 2^310, all inside the fields.
+
+Rounding operators used below, applied to the exact real result:
+
+========  ===========================================================
+RNE16     nearest W16 value, ties to even significand
+RZ16      W16, toward zero (down in magnitude)
+RA16      W16, away from zero (up in magnitude)
+RZ12      R12, toward zero
+RA12      R12, away from zero
+RD24      D24, toward minus infinity
+RU24      D24, toward plus infinity
+RD32      FP32 with subnormals, toward minus infinity; a value above the
+          largest finite FP32 gives 0x7F7FFFFF, one below its negative
+          gives 0xFF800000 (minus infinity); zero gives +0
+========  ===========================================================
+
+Arithmetic
+----------
+
+The steps below define the result for one node and one ray. ``a`` runs over
+the axes x, y, z.
+
+Validity
+~~~~~~~~
+
+The pair is invalid, and every child misses, when any ray origin, ray
+direction or node origin component is infinite or NaN, when t_min or t_max is
+NaN, or when an origin difference (below) overflows to infinity. t_min and
+t_max may be infinite. An invalid pair returns hit mask 0, the identity order
+and the configured miss distance.
+
+Subtract
+~~~~~~~~
+
+``diff_a = ray.origin_a - node.origin_a`` in IEEE 754 binary32 with round to
+nearest even, subnormal inputs and outputs included. An exact zero difference
+is +0.
+
+Rotate
+~~~~~~
+
+The FP32 difference and the FP32 direction are first rounded to W16:
+``v_a = RNE16(diff_a)`` and ``u_a = RNE16(ray.dir_a)``. A subnormal FP32 value
+is its exact value ``f * 2^-149``. Then, for each row i,
+
+    o'_i = RNE16( sum_j r(i,j)/128 * v_j )
+
+    d'_i = RNE16( sum_j r(i,j)/128 * u_j )
+
+Each product is exact (int8 by a 16-bit significand), the three-term sum is
+exact, and the sum is rounded once. An exact zero sum is zero. The rotation is
+therefore a round-to-nearest step and is not conservative. From the rotated
+ray onward every rounding widens the slab interval, so no hit of the rotated
+ray against the box is missed.
+
+Two known-answer cases fix the order of rounding (design review R8):
+
+* A difference ``v_x = 1 + 2^-16 + 2^-20`` rounds to ``1 + 2^-15`` before the
+  product. With ``r(0,0) = 3`` and the other entries of row 0 zero,
+  ``o'_x = 2^-6 * (1.5 + 2^-14)`` (a tie, taken to even), where rounding the
+  exact product of the unrounded input would give ``2^-6 * (1.5 + 2^-15)``.
+* ``R = -I`` (diagonal entries -128) and a direction component
+  ``-(1 + 2^-18)``: ``u = -1`` and ``d' = +1`` exactly.
+
+Reciprocal
+~~~~~~~~~~
+
+For each axis with ``d'_a != 0``:
+
+    inv_lo_a = RZ12(1 / d'_a)        inv_hi_a = RA12(1 / d'_a)
+
+Both carry the sign of ``d'_a``. They are equal when ``|d'_a|`` is a power of
+two. An axis with ``d'_a = 0`` is parallel and has no reciprocal.
+
+Slab test
+~~~~~~~~~
+
+For an axis that is not parallel, the near plane is ``P_lo`` when ``d'_a > 0``
+and ``P_hi`` when ``d'_a < 0``, and the far plane is the other one. With
+``n_near = P_near - o'_a`` and ``n_far = P_far - o'_a`` (exact differences),
+the entry and exit distances are
+
+============  ==============================  ==============================
+distance      quotient n/d' >= 0              quotient n/d' < 0
+============  ==============================  ==============================
+entry_a       RD24(RZ16(n_near) * inv_lo_a)   RD24(RA16(n_near) * inv_hi_a)
+exit_a        RU24(RA16(n_far) * inv_hi_a)    RU24(RZ16(n_far) * inv_lo_a)
+============  ==============================  ==============================
+
+The quotient's sign is the sign of ``n`` times the sign of ``d'``; ``n = 0``
+gives a distance of exactly zero. Each column rounds both factors and the
+product in the direction that moves the entry down and the exit up.
+
+A parallel axis gives entry -inf and exit +inf when
+``P_lo <= o'_a <= P_hi``, and entry +inf and exit -inf otherwise.
+
+The child's interval is
+
+    t_enter = max(t_min, entry_x, entry_y, entry_z)
+
+    t_exit  = min(t_max, exit_x, exit_y, exit_z)
+
+compared exactly over the extended reals, with t_min and t_max taken at their
+exact FP32 values (-0 as 0). A child is empty when ``lo(c,a) > hi(c,a)`` on
+any axis. A child hits when the pair is valid, the child is not empty and
+``t_enter <= t_exit`` (closed interval, the default) or ``t_enter < t_exit``
+(open interval). A ray with t_min above t_max therefore hits nothing.
+
+Result
+~~~~~~
+
+Each child's entry distance is converted once, ``e_c = RD32(t_enter)``, so
+that ``e_c >= t_min`` whenever the child hits.
+
+* ``res_hit[c]`` is 1 when child c hits.
+* ``res_dist`` is the least ``e_c`` over the hit children, in both sort
+  modes. With no hit it is the configured miss distance, returned bit for bit.
+* ``res_order`` holds eight 3-bit child numbers, position k in bits
+  3k+2:3k. With sorting enabled, the hit children come first by ascending
+  ``e_c`` (compared as numbers; equal values go to the lower child), followed
+  by the missed children in ascending child number. With sorting disabled,
+  and for every result with no hit, the order is the identity (child k at
+  position k, ``24'o76543210``).
+
+Pipeline
+--------
+
+Tile
+~~~~
+
+Each tile holds six rays in flops and a node buffer with one 576-bit entry for
+each ray slot. The top writes an entry when it asserts the tile's ``take0`` or
+``take1`` with the slot on the node bus, and only when the slot's entry is
+free. Waiting entries start in arrival order. The front end (subtract, rotate,
+reciprocal) runs once per node and overlaps the slab tests of the node
+before it, so a tile finishes one node every 8 cycles.
+
+=================  ======  ===============================================
+stage              cycles  work
+=================  ======  ===============================================
+intake             1       entry select, node buffer and ray slot read
+subtract           2       three FP32 subtractions, validity
+rotate             3       rounding to W16, six exact row sums, rounding
+reciprocal         3       RZ12 and RA12 of each rotated direction
+slab, child 0      4       planes, numerators, products, interval, hit
+children 1 to 7    7       one child per cycle
+sort and result    2       insertion of child 7, result register
+total              22      node buffer write to result register
+=================  ======  ===============================================
+
+The slab stage keeps its own copy of the rotated origin, the direction signs
+and the reciprocals, loaded when child 0 enters, so the front end can start
+the next node while children 5 to 7 are still being tested. The entry stays
+allocated until the node's result is written into the tile's result queue,
+and ``slot_done`` then frees it in the top. A node starts only when its
+result has a reserved place in that queue, so backpressure on the result
+port stops the tile without loss.
+
+Top
+~~~
+
+================================================  ======
+step                                              cycles
+================================================  ======
+port to skid entry                                1
+skid head to dispatch register (node bus driver)  1
+node bus to tile node buffer                      1
+tile, node buffer to result register              22
+merge levels (tiles 0 to 7 or 8 to 15)            3
+output stage                                      1
+total                                             29
+================================================  ======
+
+The limit is 38 cycles. A ray's loop of latency plus the 12-cycle traversal
+step must stay within a tile's work for its six rays (48 cycles), so the
+latency must not grow beyond 36 cycles without costing throughput.
+
+Sliced registers
+----------------
+
+The rotated origin and direction (front end and slab copy) and the six
+plane-test distances are placed as bit-aligned columns by the floorplan
+script, which finds them by name.
+
+==================================  ===========================================
+register                            content
+==================================  ===========================================
+``slice_rot_origin_{x,y,z}_q``      rotated origin, W16, front end
+``slice_rot_dir_{x,y,z}_q``         rotated direction, W16, front end
+``slice_slab_origin_{x,y,z}_q``     slab copy of the rotated origin
+``slice_slab_inv_lo_{x,y,z}_q``     slab copy of the reciprocals rounded down
+``slice_slab_inv_hi_{x,y,z}_q``     slab copy of the reciprocals rounded up
+``slice_slab_dir_q``                slab copy of the direction signs and zeros
+``slice_entry_{x,y,z}_q``           entry distance per axis, current child
+``slice_exit_{x,y,z}_q``            exit distance per axis, current child
+==================================  ===========================================
