@@ -80,9 +80,10 @@ RZ12      R12, toward zero
 RA12      R12, away from zero
 RD24      D24, toward minus infinity
 RU24      D24, toward plus infinity
-RD32      FP32 with subnormals, toward minus infinity; a value above the
-          largest finite FP32 gives 0x7F7FFFFF, one below its negative
-          gives 0xFF800000 (minus infinity); zero gives +0
+RD32      FP32 with subnormals, toward minus infinity; a finite value
+          above the largest finite FP32 gives 0x7F7FFFFF, one below its
+          negative gives 0xFF800000 (minus infinity); an infinity gives
+          itself; zero gives +0
 ========  ===========================================================
 
 Arithmetic
