@@ -13,6 +13,9 @@ package obt_pkg;
   localparam int R12Bits = 23;   // sign, exponent[9:0], significand[11:0]
   localparam int ExponentBits = 10;
 
+  // PIPELINE
+  localparam int FrontCycles = 11;   // front end start to done
+
   // NODE FIELDS
   localparam int NodeOriginLsb = 0;
   localparam int NodeRotationLsb = 96;
