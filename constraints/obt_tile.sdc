@@ -1,0 +1,71 @@
+# MODE
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "obt_tile.sdc: SIGNOFF_MODE must be func or shift, not $mode"
+}
+
+# CLOCK
+if {$mode eq "func"} {
+    set period 889
+} else {
+    set period 5000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# CASE ANALYSIS
+if {$mode eq "func"} {
+    # Functional mode holds the scan muxes and the clock gates' test enables off.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Shift mode holds every scan mux on its scan input and every clock gate open.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# PORT GROUPS
+set node_inputs [get_ports {take0 take1 node0_slot[*] node1_slot[*] node0_data[*] node1_data[*]}]
+set ray_inputs [get_ports {ray_valid ray_slot[*] ray_beat[*] ray_data[*]}]
+set config_inputs [get_ports {cfg_miss[*] cfg_closed cfg_sort}]
+set control_inputs [get_ports {rst_n res_ready}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set result_outputs [get_ports {res_valid res_slot[*] res_hit[*] res_order[*] res_dist[*]}]
+set done_outputs [get_ports {ray_done slot_done slot_done_slot[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set all_data_inputs [concat $node_inputs $ray_inputs $config_inputs $control_inputs $scan_inputs]
+set all_data_outputs [concat $result_outputs $done_outputs $scan_outputs]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $all_data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_load 10 $all_data_outputs
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "func"} {
+    set_input_delay {*}$outside -max 700 $node_inputs
+    set_input_delay {*}$outside -max 700 $ray_inputs
+    set_input_delay {*}$outside -max 700 $config_inputs
+    set_input_delay {*}$outside -max 560 $control_inputs
+    set_input_delay {*}$outside -max 700 $scan_inputs
+    set_output_delay {*}$outside -max 700 $result_outputs
+    set_output_delay {*}$outside -max 700 $done_outputs
+    set_output_delay {*}$outside -max 700 $scan_outputs
+} else {
+    set_input_delay {*}$outside -max 2000 $all_data_inputs
+    set_output_delay {*}$outside -max 2000 $all_data_outputs
+}
+set_input_delay {*}$outside -min 0 $all_data_inputs
+set_output_delay {*}$outside -min 0 $all_data_outputs

@@ -1,0 +1,73 @@
+# MODE
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "obt_top.sdc: unknown mode $mode"
+}
+
+# CLOCK
+if {$mode eq "shift"} {
+    set period 5000
+} else {
+    set period 889
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# CASE ANALYSIS
+# scan_en selects the scan path in every flop and opens every clock gate, so it is held at 0 in func
+# (capture is timed there) and at 1 in shift, where only the chains move.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [get_ports {node0_* node1_*}]
+set_load 10 [get_ports {clk rst_n ray_* res0_* res1_* scan_*}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc budget_inputs {outside ports max} {
+    set_input_delay {*}$outside -max $max $ports
+    set_input_delay {*}$outside -min 0 $ports
+}
+
+proc budget_outputs {outside ports max} {
+    set_output_delay {*}$outside -max $max $ports
+    set_output_delay {*}$outside -min 0 $ports
+}
+
+if {$mode eq "shift"} {
+    budget_inputs $outside [all_inputs -no_clocks] 2000
+    budget_outputs $outside [all_outputs] 2000
+} else {
+    budget_inputs $outside [get_ports {node0_valid node0_tag* node0_data* node1_valid node1_tag* node1_data*}] 320
+    budget_outputs $outside [get_ports {node0_ready node1_ready}] 320
+
+    budget_inputs $outside [get_ports {ray_valid ray_config ray_tag* ray_data*}] 445
+    budget_outputs $outside [get_ports ray_ready] 400
+
+    budget_inputs $outside [get_ports {res0_ready res1_ready}] 445
+    budget_outputs $outside [get_ports {res0_valid res0_tag* res0_hit* res0_order* res0_dist* res1_valid res1_tag* res1_hit* res1_order* res1_dist*}] 400
+
+    budget_inputs $outside [get_ports rst_n] 445
+
+    # The scan ports have no budget of the specification in func. They take the west edge's budgets,
+    # so that no input is left open.
+    budget_inputs $outside [get_ports scan_in*] 445
+    budget_outputs $outside [get_ports scan_out*] 400
+}
