@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Builds the top-level bench in Verilator and runs every sign-off run of it.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/bench/verilator
+period_ns=0.889
+runs=(
+  "+test=workload"
+  "+test=latency"
+  "+test=ordering"
+  "+test=backpressure"
+  "+test=config"
+  "+test=reserved"
+  "+test=pairing"
+  "+test=back_to_back"
+  "+test=known"
+  "+test=reset +seed=3"
+  "+test=random +seed=7"
+)
+
+mkdir -p "$out"
+{
+  echo tb/models/ICGx1_ASAP7_75t_L.v
+  echo rtl/obt_pkg.sv
+  ls rtl/*.sv | grep -v '^rtl/obt_pkg.sv$'
+  echo tb/obt_model_pkg.sv
+  echo tb/obt_bench_pkg.sv
+  echo tb/obt_bench.sv
+  echo tb/obt_tb.sv
+} > "$out/files.f"
+
+# BUILD
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -CFLAGS -O1 --top-module obt_tb -Mdir "$out/obj" -f "$out/files.f" > "$out/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  grep -A3 '%Error' "$out/build.log" | head -40
+  echo "bench build failed, see $out/build.log"
+  exit 1
+fi
+
+# RUNS
+failed=0
+total_start=$(date +%s.%N)
+printf '%-26s %-6s %8s  %s\n' run result seconds figures
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$out/${name//[=,]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$out/obj/Vobt_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    result=pass
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-26s %-6s %8.2f  %s\n' "$name" "$result" "$seconds" "$figures"
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf 'all runs: %.1f s, %d failed\n' "$total" "$failed"
+[ "$failed" -eq 0 ]
