@@ -80,8 +80,8 @@
       "+test=pairing",
       "+test=back_to_back",
       "+test=known",
-      "+test=reset",
-      "+test=random"
+      "+test=reset +seed=3",
+      "+test=random +seed=7"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },

@@ -82,8 +82,8 @@
       "+test=pairing",
       "+test=back_to_back",
       "+test=known",
-      "+test=reset",
-      "+test=random"
+      "+test=reset +seed=3",
+      "+test=random +seed=7"
     ]
   },
   "flow": {

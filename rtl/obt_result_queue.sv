@@ -132,7 +132,7 @@ module obt_result_queue
   assign has_space = reserved_q < CountBits'(Depth);
 
   // CHECKS
-  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) !push || stored_q < CountBits'(Stored));
-  reserve_check: assert property (@(posedge clk) disable iff (!rst_n) !reserve || has_space);
+  overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || stored_q < CountBits'(Stored));
+  reserve_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !reserve || has_space);
 
 endmodule

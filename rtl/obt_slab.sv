@@ -190,9 +190,7 @@ module obt_slab (
   always_ff @(posedge limit_clk) begin
     t_min_key_q <= limit_key(t_min_q);
     t_max_key_q <= limit_key(t_max_q);
-    if (t_min_q == 32'h7F80_0000)
-      t_min_fp32_q <= 32'h7F7F_FFFF;
-    else if (t_min_q == 32'h8000_0000)
+    if (t_min_q == 32'h8000_0000)
       t_min_fp32_q <= 32'd0;
     else
       t_min_fp32_q <= t_min_q;

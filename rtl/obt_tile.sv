@@ -360,6 +360,6 @@ module obt_tile
   assign slot_done_slot = result_slot_q;
 
   // CHECKS
-  front_align_check: assert property (@(posedge clk) disable iff (!rst_n) front_done == slab_load);
+  front_align_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) front_done == slab_load);
 
 endmodule

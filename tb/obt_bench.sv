@@ -3,7 +3,7 @@
 module obt_bench
   import obt_bench_pkg::*;
 #(
-  parameter int TILES = 16
+  parameter int TILES = 12
 ) (
   output logic         clk,
   output logic         rst_n,

@@ -1,6 +1,6 @@
-// Top-level bench of the box tester built with twelve tiles.
+// Top-level bench of the box tester built with sixteen tiles.
 
-module obt_tb_tiles12;
+module obt_tb_tiles16;
 
   logic         clk;
   logic         rst_n;
@@ -34,7 +34,7 @@ module obt_tb_tiles12;
   logic [31:0]  scan_out;
 
   obt_top #(
-    .TILES (12)
+    .TILES (16)
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -69,7 +69,7 @@ module obt_tb_tiles12;
   );
 
   obt_bench #(
-    .TILES (12)
+    .TILES (16)
   ) bench (.*);
 
 endmodule
