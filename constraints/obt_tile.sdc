@@ -55,14 +55,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 if {$mode eq "func"} {
-    set_input_delay {*}$outside -max 700 $node_inputs
-    set_input_delay {*}$outside -max 700 $ray_inputs
-    set_input_delay {*}$outside -max 700 $config_inputs
+    # The top drives every input from a flop within about 400 um of the tile and takes every output into a
+    # flop beside its column, so each side of the boundary gets close to half the cycle.
+    set_input_delay {*}$outside -max 560 $node_inputs
+    set_input_delay {*}$outside -max 560 $ray_inputs
+    set_input_delay {*}$outside -max 560 $config_inputs
     set_input_delay {*}$outside -max 560 $control_inputs
-    set_input_delay {*}$outside -max 700 $scan_inputs
-    set_output_delay {*}$outside -max 700 $result_outputs
-    set_output_delay {*}$outside -max 700 $done_outputs
-    set_output_delay {*}$outside -max 700 $scan_outputs
+    set_input_delay {*}$outside -max 560 $scan_inputs
+    set_output_delay {*}$outside -max 500 $result_outputs
+    set_output_delay {*}$outside -max 500 $done_outputs
+    set_output_delay {*}$outside -max 500 $scan_outputs
 } else {
     set_input_delay {*}$outside -max 2000 $all_data_inputs
     set_output_delay {*}$outside -max 2000 $all_data_outputs

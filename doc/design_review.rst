@@ -27,12 +27,13 @@ R4    serious  ``ray_ready`` depends on ``ray_config``    Every ray-port transfe
                in the same cycle, or starves.             the west edge. A waiting packet closes the timing shows no path from ``ray_config``
                                                           node ports and is applied when the older   to ``ray_ready``.
                                                           nodes are done.
-R5    serious  A tag for a missing tile or for slot 6 or  Reserved tags are decoded at intake and    ``reserved`` at 16 tiles, and the 12-tile
+R5    serious  A tag for a missing tile or for slot 6 or  Reserved tags are decoded at intake and    ``reserved`` at 12 tiles, and the 16-tile
                7 blocks a port or indexes past an array.  answered by a responder in the top.        simulation. Four-state run with no X on
                                                           Reserved ray loads are dropped.            the control outputs.
-R6    serious  Head-of-line blocking behind a full tile   One node buffer entry per ray slot (six    ``workload`` reads at least 1,990 per
-               limits random traffic to about 1.65 tests  per tile) and a busy bit per slot. The     kilocycle. ``pairing`` prints its own
-               per cycle.                                 sustained rule is stated.                  figure as information.
+R6    serious  Head-of-line blocking behind a full tile   One node buffer entry per ray slot (six    ``workload`` reads 1,500 per kilocycle at
+               limits random traffic to about 1.65 tests  per tile) and a busy bit per slot. The     12 tiles, the full tile rate, and the
+               per cycle.                                 sustained rule is stated.                  16-tile simulation 2,000. ``pairing``
+                                                                                                     prints its own figure as information.
 R7    serious  The front end of node N+1 overwrites the   The slab stage keeps its own copy of the   ``back_to_back``: nodes with different
                rotated origin while node N still tests    rotated origin, direction signs and        origins on one tile, checked against the
                its last children.                         reciprocals, loaded with child 0.          model.
@@ -69,11 +70,12 @@ S2    serious  Three nodes for slot 6 of a busy tile in   Reserved tags go to a 
                a row have no storage or flow control, so  top, and the head is held in its skid      consecutive cycles while results are
                an answer is lost and traversal hangs.     while the responder is full. The reserved  stalled.
                                                           flag on the node bus is removed.
-S3    serious  A node accepted one cycle after a packet   Nodes accepted after the packet are        ``config``: closed-to-open packet followed
-               that switches to open intervals is tested  marked and held in their skid buffers      by a node one cycle later, with a child
-               under the old closed rule.                 until the packet is applied.               whose entry equals its exit.
+S3    serious  A node accepted one cycle after a packet   The packet drops both node readies from    ``config``: closed-to-open packet followed
+               that switches to open intervals is tested  the cycle after its acceptance, and is     by a node at the first cycle it can be
+               under the old closed rule.                 applied before the ports reopen.           accepted, with a child whose entry equals
+                                                                                                     its exit.
 S4    serious  Spending the ten spare latency cycles      The loop of latency plus the 12-cycle      ``workload`` includes the 12-cycle
-               stretches a ray's loop to 50 cycles and    traversal step must stay within 48         traversal delay. ``latency`` reports 29.
+               stretches a ray's loop to 50 cycles and    traversal step must stay within 48         traversal delay. ``latency`` reports 33.
                the rate to 1.92 tests per cycle.          cycles, so latency is held at 36 or less.
 S5    serious  With sorting disabled nothing defines the  ``res_dist`` is the least entry distance   ``config``: sort disabled with hits at 9
                nearest entry distance.                    over hit children in both modes, kept by a and 4 returns 4.
@@ -84,13 +86,29 @@ S5    serious  With sorting disabled nothing defines the  ``res_dist`` is the le
 Changes after the review
 ------------------------
 
-Two changes to the reviewed plan were made during the RTL and went through
-the same cases.
+Four changes to the reviewed plan were made during the RTL and the first
+synthesis. Each went through the cases above again.
 
-* The take wires are registered, so the dispatch decision and the node bus
-  need their own register stage. A dispatch register per port now drives the
-  node bus. Latency rises from 28 to 29 cycles, inside the 36-cycle bound of
-  S4. Case S1 and R2 are unchanged because the ordering decisions are taken
-  at the skid heads.
-* The reserved flag is no longer on the node bus (S2), which is now
-  2 x (576 + 3) = 1,158 wires.
+* The take wires are registered, so the dispatch decision needs its own
+  register stage before the node bus. Latency rises by one cycle. R1, R2 and
+  S1 are unchanged because the ordering decisions are taken at the skid heads.
+* The front end shares one subtractor and one row unit across the axes,
+  which halves its area and adds three cycles, and the tile registers its
+  result at the pin, which adds one. Latency is 33 cycles, inside the
+  36-cycle bound of S4 (loop of 45 cycles against 48).
+* The first synthesis gave 30,700 cells a tile. Twelve tiles and the top
+  (about 384,000 cells) come nearer the planned 431,000 than sixteen
+  (about 506,000), so ``TILES`` is 12 and the block sustains 1.5 node tests
+  per cycle, as the requirements accept for this case. Tags for tiles 12 to
+  15 are answered by the responder (R5). The specification's throughput goal
+  of 1,990 per kilocycle assumes sixteen tiles and is listed as pending.
+* A single pair of node-bus registers missed timing by 194 ps after
+  placement, to the far tiles. The node bus now comes from one register copy
+  for each group of four tiles, placed beside the group, at no cost in
+  latency. The reserved flag is no longer on the bus (S2), which is
+  2 x (576 + 3) = 1,158 wires for each group.
+
+A configuration packet now drops the node ready outputs from the cycle after
+its acceptance, so the node of S3 can no longer be accepted one cycle after
+the packet. The ``config`` run checks that a node accepted at the first
+possible cycle after the packet sees the new configuration.

@@ -35,15 +35,15 @@ port            dir   width meaning
 ``res0_hit``    out   8     bit c set when child c is hit
 ``res0_order``  out   24    children in sorted order, position k in bits 3k+2:3k
 ``res0_dist``   out   32    nearest entry distance, FP32
-``res1_*``      ...   ...   as ``res0_*``, tiles 8 to 15
+``res1_*``      ...   ...   as ``res0_*``, tiles 8 and up
 ``scan_en``     in    1     scan shift enable (0 in function mode)
 ``scan_in``     in    32    scan chain inputs
 ``scan_out``    out   32    scan chain outputs
 =============== ===== ===== ==================================================
 
-The ray tag names the tile that owns the ray and one of its six ray slots. A
-tag with slot 6 or 7, or with a tile number at or above ``TILES``, is
-reserved.
+The ray tag names the tile that owns the ray and one of its six ray slots.
+The block has ``TILES`` = 12 tiles, so a tag with slot 6 or 7, or with a tile
+number from 12 to 15, is reserved.
 
 Node and result
 ---------------
@@ -111,13 +111,12 @@ result port held off (ready low)                nothing is lost; the block stops
                                                 nodes once its queues are full
 =============================================== ===============================================
 
-While a configuration packet waits in the west register, both node ready
-outputs are low from the next cycle on. A node accepted in the cycle after
-the packet (before ready falls) is younger than the packet. It is held in
-its skid buffer until the packet is applied, so it sees the new
-configuration. The packet is applied once every older node has left the
-tiles, and the node ports then reopen. With the block idle, a packet is
-applied within 4 cycles of its acceptance.
+A configuration packet accepted at a clock edge drops both node ready
+outputs from the next cycle, so no node can be accepted in the cycle after
+it. A node accepted at the same edge as the packet counts first. The packet
+is applied once every older node has left the tiles and the responders, and
+the node ports then reopen. With the block idle the packet is applied at the
+next edge and the node readies are low for exactly one cycle.
 
 A ray load waits until every older node of its slot has been tested, then
 takes four cycles on the internal ray bus. Younger nodes of that slot wait
@@ -126,8 +125,8 @@ for it. The ray port accepts the next transfer after the load is written.
 Throughput and latency
 ----------------------
 
-A tile completes one node every 8 cycles, so 16 tiles give two node tests per
-cycle. Two tests per cycle are sustained when
+A tile completes one node every 8 cycles, so the 12 tiles give 1.5 node
+tests per cycle. That rate is sustained when
 
 * every ray has at most one node in flight,
 * the next node of a ray arrives 12 cycles after its result (the traversal
@@ -136,18 +135,29 @@ cycle. Two tests per cycle are sustained when
 
 A same-tile pair in one cycle costs the younger node one cycle. The latency
 from node acceptance to the first cycle of its result, without contention, is
-29 cycles (the specification's limit is 38). A ray's loop of latency plus
-traversal step (41 cycles) must stay within a tile's work for six rays
+33 cycles (the specification's limit is 38). A ray's loop of latency plus
+traversal step (45 cycles) must stay within a tile's work for six rays
 (48 cycles), so the latency must not grow beyond 36 cycles.
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low, and resets the whole block. It must
-be held low for at least 4 consecutive cycles. While it is low, and for the
-cycles that it takes to reach every tile after it rises, every ready output
-is low and every valid output is low, so no port accepts or offers a transfer
-while the logic behind it is in reset. After reset, every ray slot is
-unknown, the configuration has its reset values and no node is in flight. A
-reset in mid-traffic drops every node, ray load and packet in flight, and no
-result of a node accepted before the reset appears after it.
+be held low for at least 4 consecutive rising edges. Take E as the first edge
+that samples ``rst_n`` low and R as the first edge that samples it high
+again.
+
+=============================== ============================================
+item                            behaviour
+=============================== ============================================
+ready and valid outputs         low from the cycle after E until R + 2
+first transfer after reset      at edge R + 3 at the earliest
+transfer completed at edge E    discarded with everything in flight; a
+                                result taken at E must be ignored
+state after reset               no node in flight, every ray slot unknown,
+                                configuration at its reset values
+=============================== ============================================
+
+The reset reaches the tiles through two register stages, so the ready
+outputs stay low for two cycles after R, until every tile is out of reset.
+No result of a node accepted before the reset appears after it.

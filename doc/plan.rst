@@ -210,15 +210,25 @@ before it, so a tile finishes one node every 8 cycles.
 =================  ======  ===============================================
 stage              cycles  work
 =================  ======  ===============================================
+take               1       start queue entry registered beside the buffer
 intake             1       entry select, node buffer and ray slot read
-subtract           2       three FP32 subtractions, validity
-rotate             3       rounding to W16, six exact row sums, rounding
-reciprocal         3       RZ12 and RA12 of each rotated direction
+front end          11      subtract, rotate, reciprocal (below)
 slab, child 0      4       planes, numerators, products, interval, hit
 children 1 to 7    7       one child per cycle
-sort and result    2       insertion of child 7, result register
-total              22      node buffer write to result register
+sort and result    2       insertion of child 7, sorter result
+result register    1       the tile's own output register
+total              26      node buffer write to ``res_valid`` at the pin
 =================  ======  ===============================================
+
+The front end shares one FP32 subtractor and one pipelined rotation row unit
+across the three axes, because a tile needs a new front end only every 8
+cycles. The subtractor takes x, y and z in cycles 0 to 2 of a node. The row
+unit takes the three direction rows in cycles 1 to 3 and the three origin
+rows in cycles 5 to 7, and each of the three reciprocal units starts as its
+rotated direction arrives. ``done`` follows 11 cycles after the start. The
+shared schedule halves the front end (17,473 to 8,608 cells in synthesis)
+for 3 cycles of latency. The tile's intake registers hold the node and ray
+operands from one start to the next.
 
 The slab stage keeps its own copy of the rotated origin, the direction signs
 and the reciprocals, loaded when child 0 enters, so the front end can start
@@ -237,15 +247,16 @@ step                                              cycles
 port to skid entry                                1
 skid head to dispatch register (node bus driver)  1
 node bus to tile node buffer                      1
-tile, node buffer to result register              22
-merge levels (tiles 0 to 7 or 8 to 15)            3
+tile, node buffer to result pin                   26
+merge levels                                      3
 output stage                                      1
-total                                             29
+total                                             33
 ================================================  ======
 
 The limit is 38 cycles. A ray's loop of latency plus the 12-cycle traversal
-step must stay within a tile's work for its six rays (48 cycles), so the
-latency must not grow beyond 36 cycles without costing throughput.
+step (45 cycles) must stay within a tile's work for its six rays (48 cycles),
+so the latency must not grow beyond 36 cycles without costing throughput.
+The three cycles left are kept for timing fixes.
 
 Sliced registers
 ----------------

@@ -1,0 +1,57 @@
+SHELL := /bin/bash
+THREADS ?= 4
+TILE_THREADS ?= $(THREADS)
+TOP_THREADS ?= $(THREADS)
+
+include tools/flow.mk
+include tools/top.mk
+
+.PHONY: ci model-check unit bench tiles16 fourstate function-tile function-top early-tile early-top \
+	floorplan-check size
+
+# REFERENCE MODEL
+model-check:
+	bash tests/model/run_model_check.sh
+	bash tests/model/run_model_check.sh tests/cases/model_vectors_bad.hex
+
+# UNIT BENCHES
+unit:
+	bash tests/unit/run_front.sh
+	bash tests/unit/run_slab.sh
+	bash tests/unit/run_tile.sh
+	bash tests/unit/run_top.sh
+
+# TOP-LEVEL BENCH
+bench:
+	bash tests/run_bench.sh
+
+tiles16:
+	bash tests/run_tiles16.sh
+
+fourstate:
+	bash tools/fourstate.sh
+
+# SIGN-OFF GROUPS RUN AT EVERY LANDING
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function-tile:
+	signoff run signoff/obt_tile.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/tile_function
+
+function-top:
+	signoff run signoff/obt_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/top_function
+
+size: tile-synth top-synth
+	signoff run signoff/obt_tile.toml --only size --out build/ci/tile_size
+	signoff run signoff/obt_top.toml --only size --out build/ci/top_size
+
+early-tile: tile-place
+	signoff run signoff/obt_tile.toml -j $(THREADS) --early build/flow_tile/obt_tile.place.def --out build/ci/tile_early
+
+early-top: top-synth
+	signoff run signoff/obt_top.toml -j $(THREADS) --early build/flow_top/synth/obt_top.v --out build/ci/top_early
+
+floorplan-check: tile-checks
+
+# EVERY CHECK OF A LANDING
+ci:
+	bash scripts/ci.sh
