@@ -31,8 +31,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-# The tile is hardened on its own and stays an instance of its Liberty view here.
-read_rtl -top obt_top -blackbox obt_tile -include [file dirname [lindex $rtl_files 0]] {*}$rtl_files
+# The tile is hardened on its own and stays an instance of its Liberty view here. The macro is built
+# with twelve tiles, whatever the RTL's default.
+read_rtl -top obt_top -parameter TILES=12 -blackbox obt_tile -include [file dirname [lindex $rtl_files 0]] {*}$rtl_files
 read_sdc -read_dir /opt/signoff $::env(TOP_SDC)
 
 synthesize -stages $out_dir/stages

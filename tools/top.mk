@@ -1,8 +1,9 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_THREADS ?= 4
 TOP_WORK ?= $(TOP_ROOT)/build/flow_top
-TOP_TILE_LEF ?= $(TOP_ROOT)/build/tile/views/obt_tile.lef
-TOP_TILE_LIB ?= $(TOP_ROOT)/build/tile/views/obt_tile_SS.lib
+TOP_VIEWS ?= $(TOP_ROOT)/build/flow_tile/views
+TOP_TILE_LEF ?= $(TOP_VIEWS)/obt_tile.lef
+TOP_TILE_LIB ?= $(TOP_VIEWS)/obt_tile_SS.lib
 TOP_RESULTS = $(TOP_WORK)/results/asap7/obt_top/base
 TOP_RTL = $(TOP_ROOT)/rtl/obt_pkg.sv $(filter-out %/obt_pkg.sv,$(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -12,7 +13,22 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/top/c
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-place top-defs top-probe top-picture top-all
+.PHONY: tile-views-placed top-synth top-place top-defs top-probe top-picture top-all
+
+# PLACED TILE VIEWS
+# Stand-ins until the routed views exist, from the placed tile. Each corner's model is written in a
+# session of its own, and the sign-off configuration names all three.
+TOP_TILE_PLACED ?= $(TOP_ROOT)/build/flow_tile/orfs/results/asap7/obt_tile/base/3_place.odb
+
+tile-views-placed:
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_ROOT)/build/flow_tile/obt_tile.lef $(TOP_VIEWS)/obt_tile.lef
+	for corner in SS TT FF; do \
+		cd $(TOP_ROOT) && VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TILE_ODB=$(TOP_TILE_PLACED) \
+			TILE_SDC=constraints/obt_tile.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(TOP_PLATFORM) \
+			laypnr -threads $(TOP_THREADS) -exit -no_splash flow/top/tile_views.tcl > $(TOP_VIEWS)/placed_views_$$corner.log 2>&1 \
+			|| { tail -20 $(TOP_VIEWS)/placed_views_$$corner.log; exit 1; }; \
+	done
 
 # SYNTHESIS
 top-synth:
