@@ -26,6 +26,13 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# In func scan_in reaches only the tiles' scan inputs and the scan muxes, which scan_en = 0 holds off.
+# The tile's timing view cannot see that and keeps setup arcs on its scan inputs, so scan_in is held
+# at 0 in func as well. The specification gives the scan ports a budget in shift only.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_in*]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports {node0_* node1_*}]
@@ -66,8 +73,5 @@ if {$mode eq "shift"} {
 
     budget_inputs $outside [get_ports rst_n] 445
 
-    # The scan ports have no budget of the specification in func. They take the west edge's budgets,
-    # so that no input is left open.
-    budget_inputs $outside [get_ports scan_in*] 445
     budget_outputs $outside [get_ports scan_out*] 400
 }

@@ -1,48 +1,143 @@
 source [file join [file dirname [info script]] outline.tcl]
 
-# NODE BUS REPEATERS
-# Every node bus wire reaches all tiles. Left to itself, the global router joins the tiles of neighbouring
-# columns along the channels between tile rows, where only a few tracks cross. Each column therefore gets
-# its own repeater for every bus wire, at the spine's edge above the column's pins, so the wire runs
-# straight down that column on M7 and the spine carries the only horizontal trunk. The repeaters are
-# dont_touch, so that the timing-driven placement does not take them out again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile [[ord::get_db] findMaster obt_tile]
-set geometry [top_geometry [expr {[$tile getWidth] / double($dbu)}] [expr {[$tile getHeight] / double($dbu)}]]
+set tile_width [expr {[$tile getWidth] / double($dbu)}]
+set geometry [top_geometry $tile_width [expr {[$tile getHeight] / double($dbu)}]]
 set pitch_x [dict get $geometry pitch_x]
-set repeater BUFx4f_ASAP7_75t_L
+set sites [dict get $geometry sites]
+set row_height [lindex $::top_site 1]
+
+proc cell_area {insts dbu} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    return $area
+}
+
+proc fence {name insts box dbu} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    lassign $box low_x low_y high_x high_y
+    puts [format "Fence %s: %d cells in %.1f x %.2f um at (%.1f, %.2f)" $name [llength $insts] \
+        [expr {$high_x - $low_x}] [expr {$high_y - $low_y}] $low_x $low_y]
+}
+
+proc near_column_x {group_sites notch_x} {
+    set best {}
+    foreach site $group_sites {
+        set x [lindex $site 0]
+        if {$best eq "" || abs($x - $notch_x) < abs($best - $notch_x)} { set best $x }
+    }
+    return $best
+}
+
+# DISPATCH COPIES
+# Every bus group (four tiles in two columns) has its own copy of the dispatch registers. Each copy is
+# fenced into a band along the spine's edge, over the pins of the group's column nearer the intake
+# strip, where its inputs come from. That column's two tiles then hang straight below the registers.
+set band_density 0.5
+set band_clearance [expr {4 * $row_height}]
+set notch_x [dict get $geometry notch_x]
 
 set groups {}
 foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_dispatch\.g_bus\[(\d+)\]\.(node[01]_(data|slot)_q|u_bus[01]_gate)} $name -> group]} continue
+    dict lappend groups $group $inst
+}
+if {[dict size $groups] == 0} {
+    error "no dispatch copies u_dispatch.g_bus\[*\] in the netlist"
+}
+
+dict for {group insts} $groups {
+    set group_sites [lrange $sites [expr {4 * $group}] [expr {4 * $group + 3}]]
+    set height [snap_up [expr {[cell_area $insts $dbu] / $tile_width / $band_density}] $row_height]
+    set box_x [near_column_x $group_sites $notch_x]
+    if {[lindex $group_sites 0 2] eq "R0"} {
+        set box_y [expr {[dict get $geometry spine_low] + $band_clearance}]
+    } else {
+        set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $height}]
+    }
+    fence dispatch_$group $insts [list $box_x $box_y [expr {$box_x + $tile_width}] [expr {$box_y + $height}]] $dbu
+}
+
+# RAY BUS AND CONFIGURATION
+# The ray bus register and the configuration registers drive all twelve tiles. Left free, they sit at
+# the west edge beside their inputs, and the far tiles then miss the clock. They are fenced into the
+# middle of the spine instead, which halves the longest run.
+set centre {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_ray_port\.bus_(data|slot|beat)_q\[|^u_config\..*\$_DFF} $name]} {
+        lappend centre $inst
+    }
+}
+set centre_width 20.0
+set centre_height [snap_up [expr {[cell_area $centre $dbu] / $centre_width / $band_density}] $row_height]
+set centre_x [expr {[dict get $geometry width] / 2 - $centre_width / 2}]
+set centre_y [snap_up [expr {([dict get $geometry spine_low] + [dict get $geometry spine_high] - $centre_height) / 2}] $row_height]
+fence ray_bus $centre [list $centre_x $centre_y [expr {$centre_x + $centre_width}] [expr {$centre_y + $centre_height}]] $dbu
+
+# FAR COLUMN REPEATERS
+# Left to itself, the global router joins the two columns of a group through the row channels, which
+# then overflow. Every bus wire therefore gets one repeater at the spine's edge above the far column's
+# pins, so that column's wire drops straight down on M7 and the spine carries the only horizontal run.
+# The repeaters and both halves of every bus wire are dont_touch. Otherwise the timing-driven
+# placement keeps them but strings about eight buffers of its own along every wire, because its
+# estimate leads each wire around the tiles, whose lower layers are closed to it.
+set repeater BUFx4f_ASAP7_75t_L
+set loads {}
+foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $tile} continue
     lassign [$inst getLocation] x y
-    set arm [expr {[$inst getOrient] eq "R0" ? "south" : "west"}]
     set column [expr {int(round($x / double($dbu) / $pitch_x))}]
+    set arm [expr {[$inst getOrient] eq "R0" ? "south" : "west"}]
     foreach iterm [$inst getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {![regexp {^node[01]_(data|slot)\[} $name]} continue
+        if {![regexp {^node[01]_(data|slot)\[} [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        dict lappend groups [list [$net getName] $arm $column] $iterm
+        dict lappend loads [$net getName] [list $arm $column $iterm]
     }
 }
 
 set count 0
-dict for {key iterms} $groups {
-    lassign $key net_name arm column
+dict for {net_name net_loads} $loads {
+    set far {}
+    set far_distance -1.0
+    foreach load $net_loads {
+        lassign $load arm column
+        set distance [expr {abs($column * $pitch_x - $notch_x)}]
+        if {$distance > $far_distance} {
+            set far [list $arm $column]
+            set far_distance $distance
+        }
+    }
+    lassign $far arm column
     set pins {}
     set sum 0.0
-    foreach iterm $iterms {
+    foreach load $net_loads {
+        if {[lrange $load 0 1] ne $far} continue
+        set iterm [lindex $load 2]
         lappend pins [sta::find_pin [$iterm getName]]
         lassign [$iterm getAvgXY] found pin_x pin_y
         set sum [expr {$sum + $pin_x / double($dbu)}]
     }
-    set x [expr {$sum / [llength $iterms]}]
+    set x [expr {$sum / [llength $pins]}]
     set y [expr {$arm eq "south" ? [dict get $geometry spine_low] + 1.5 : [dict get $geometry spine_high] - 1.5}]
     set buffer [insert_buffer -buffer_cell $repeater -load_pins $pins -location [list $x $y] \
         -buffer_name bus_${arm}_${column} -net_name bus_${arm}_${column}]
     set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
     incr count
 }
-puts "Node bus: $count column repeaters"
+puts "Node bus: $count far column repeaters"

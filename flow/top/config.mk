@@ -17,8 +17,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export DONT_USE_CELLS += DFFHQx4*
 
 # TILE VIEWS
-export TOP_TILE_LEF ?= $(TOP_ROOT)/build/tile/views/obt_tile.lef
-export TOP_TILE_LIB ?= $(TOP_ROOT)/build/tile/views/obt_tile_SS.lib
+export TOP_TILE_LEF ?= $(TOP_ROOT)/build/flow_tile/views/obt_tile.lef
+export TOP_TILE_LIB ?= $(TOP_ROOT)/build/flow_tile/views/obt_tile_SS.lib
 export ADDITIONAL_LEFS += $(TOP_TILE_LEF)
 export ADDITIONAL_LIBS += $(TOP_TILE_LIB)
 

@@ -3,13 +3,13 @@
 # needs this file run again (make reads the die from it through tclsh).
 
 set ::top_channel 8.0        ;# between tiles, repeaters and straps only
-set ::top_spine 48.0         ;# spine height, set by the node bus trunk's tracks
+set ::top_spine 64.0         ;# spine height, set by the node bus trunk's tracks
 set ::top_strip 24.0         ;# intake strip between the west arm and the notch
 set ::top_site {0.054 0.27}  ;# placement site, so that the die's edges fall on whole sites and rows
-set ::top_columns_south 5
+set ::top_columns_south 4
 set ::top_rows_south 2
 set ::top_columns_west 2
-set ::top_rows_west 3
+set ::top_rows_west 2
 
 proc snap_up {value step} {
     expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0}

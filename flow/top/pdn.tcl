@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] outline.tcl]
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -20,7 +22,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile [[ord::get_db] findMaster obt_tile]
 set tile_width [expr {[$tile getWidth] / double($dbu)}]
-set column_pitch [expr {$tile_width + 8.0}]
+set column_pitch [expr {$tile_width + $::top_channel}]
 
 set pin_low $tile_width
 set pin_high 0.0
@@ -37,7 +39,7 @@ set m7_pair [expr {2 * $m7_width + $m7_spacing}]
 set m7_clearance 1.0
 set m7_centres [list \
     [expr {$pin_high + $m7_clearance + $m7_width / 2}] \
-    [expr {$tile_width + 4.0 - ($m7_width + $m7_spacing) / 2}] \
+    [expr {$tile_width + $::top_channel / 2 - ($m7_width + $m7_spacing) / 2}] \
     [expr {$column_pitch + $pin_low - $m7_clearance - $m7_pair + $m7_width / 2}]]
 if {[lindex $m7_centres 0] + $m7_pair > [lindex $m7_centres 1] || [lindex $m7_centres 2] < [lindex $m7_centres 1] + $m7_pair} {
     error "no room for three M7 pairs between the tiles' pins: [format %.3f $pin_high] to [format %.3f [expr {$column_pitch + $pin_low}]] um"
@@ -64,7 +66,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # TILE GRIDS
 # The tile's supply pins are M6 stripes over its full width. An M8 strap of the same width lies over each
 # of them, so the straps follow the tile's own stripe pitch and the net of its lowest stripe, which
-# differ between R0 and MX tiles.
+# differ between R0 and MX tiles. The tile repeats each stripe as edge slivers, so shapes are counted once.
 proc tile_stripes {master orientation} {
     set height [$master getHeight]
     set stripes {}
@@ -83,7 +85,7 @@ proc tile_stripes {master orientation} {
             }
         }
     }
-    lsort -integer -index 0 $stripes
+    lsort -integer -index 0 [lsort -unique $stripes]
 }
 
 foreach orientation {R0 MX} {

@@ -44,7 +44,8 @@ global_route -allow_congestion -congestion_report_file congestion.rpt -verbose
 
 # CONGESTION BY REGION
 # Capacity and usage are summed over the gcells of each region, layer by layer, from the same outline as
-# the floorplan. Over the tiles only M7 is the top's, so the tile columns report M7 alone.
+# the floorplan. Over the tiles only M7 is the top's. The lower layers are reported there too, because
+# any usage on them is a wire that the router pushed across a tile.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile [[ord::get_db] findMaster obt_tile]
@@ -78,7 +79,7 @@ foreach site [dict get $geometry sites] {
         dict lappend column_channels ${arm}_column_channels [list [expr {$x + $tile_width}] $y [expr {$x + $tile_width + $channel}] [expr {$y + $tile_height}]]
     }
 }
-dict for {name boxes} $columns { lappend regions $name M7 $boxes }
+dict for {name boxes} $columns { lappend regions $name $all_layers $boxes }
 dict for {name boxes} $row_channels { lappend regions $name $all_layers $boxes }
 dict for {name boxes} $column_channels { lappend regions $name $all_layers $boxes }
 

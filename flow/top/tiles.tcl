@@ -23,8 +23,8 @@ if {[llength $tiles] > [llength $sites]} {
 }
 
 # PLACEMENT
-# Tiles 0 to 9 fill the south arm column by column (row r0 first), tiles 10 to 15 the west arm. With
-# TILES = 12 the last four west arm sites stay empty.
+# Tiles 0 to 7 fill the south arm column by column from the die edge, tiles 8 to 11 the west arm. Each
+# node bus group (tiles 4g to 4g+3) then holds two neighbouring columns.
 foreach tile $tiles site $sites {
     if {$tile eq ""} break
     lassign $tile index name inst
