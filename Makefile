@@ -7,7 +7,7 @@ include tools/flow.mk
 include tools/top.mk
 
 .PHONY: ci model-check unit bench tiles16 fourstate function-tile function-top early-tile early-top \
-	floorplan-check size
+	floorplan-check size top-inputs
 
 # REFERENCE MODEL
 model-check:
@@ -40,14 +40,20 @@ function-tile:
 function-top:
 	signoff run signoff/obt_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/top_function
 
-size: tile-synth top-synth
+# The top is synthesized against the placed tile's timing view.
+top-inputs:
+	$(MAKE) --no-print-directory tile-place TILE_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory tile-views-placed TOP_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory top-synth TOP_THREADS=$(THREADS)
+
+size:
 	signoff run signoff/obt_tile.toml --only size --out build/ci/tile_size
 	signoff run signoff/obt_top.toml --only size --out build/ci/top_size
 
 early-tile: tile-place
 	signoff run signoff/obt_tile.toml -j $(THREADS) --early build/flow_tile/obt_tile.place.def --out build/ci/tile_early
 
-early-top: top-synth
+early-top: top-inputs
 	signoff run signoff/obt_top.toml -j $(THREADS) --early build/flow_top/synth/obt_top.v --out build/ci/top_early
 
 floorplan-check: tile-checks

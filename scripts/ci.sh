@@ -1,27 +1,48 @@
 #!/bin/bash
-# Runs every check of a landing, one make target a step, and prints one line a step and a closing count.
+# Runs every check of a landing in three lanes side by side, one make target a step, and prints one line a
+# step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci/logs
+logs=build/ci/logs
+rm -rf "$logs"
+mkdir -p "$logs"
 
-steps=(model-check unit tiles16 fourstate function-tile function-top tile-equivalence floorplan-check early-tile early-top size)
-if [ $# -gt 0 ]; then
-    steps=("$@")
-fi
+run_lane() {
+    local threads=$1
+    shift
+    for step in "$@"; do
+        local start=$(date +%s)
+        if make --no-print-directory "$step" THREADS="$threads" > "$logs/$step.log" 2>&1; then
+            echo PASS > "$logs/$step.verdict"
+        else
+            echo FAIL > "$logs/$step.verdict"
+        fi
+        echo $(( $(date +%s) - start )) > "$logs/$step.seconds"
+    done
+}
 
+# LANES
+simulation_top=(function-top tiles16 fourstate)
+simulation_tile=(model-check function-tile unit)
+layout=(tile-equivalence floorplan-check early-tile early-top size)
+
+run_lane 5 "${simulation_top[@]}" &
+run_lane 4 "${simulation_tile[@]}" &
+run_lane 4 "${layout[@]}" &
+wait
+
+# SUMMARY
 passed=0
 failed=0
-for step in "${steps[@]}"; do
-    start=$(date +%s)
-    if make --no-print-directory "$step" > "build/ci/logs/$step.log" 2>&1; then
-        verdict=PASS
+for step in "${simulation_tile[@]}" "${simulation_top[@]}" "${layout[@]}"; do
+    verdict=$(cat "$logs/$step.verdict" 2>/dev/null || echo FAIL)
+    if [ "$verdict" = PASS ]; then
         passed=$((passed + 1))
     else
-        verdict=FAIL
         failed=$((failed + 1))
-        tail -25 "build/ci/logs/$step.log" | sed "s/^/  $step: /"
+        tail -25 "$logs/$step.log" 2>/dev/null | sed "s/^/  $step: /"
     fi
-    printf '%-18s %s  %4d s\n' "$step" "$verdict" $(( $(date +%s) - start ))
+    printf '%-18s %s  %4s s\n' "$step" "$verdict" "$(cat "$logs/$step.seconds" 2>/dev/null)"
 done
 
 echo "$passed passed, $failed failed"

@@ -21,3 +21,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Tile port budgets, derived from the top: the top drives every input from a flop within about 400 um and
+# takes every output into a flop beside the tile's column.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
