@@ -7,7 +7,7 @@ include tools/flow.mk
 include tools/top.mk
 
 .PHONY: ci model-check unit bench tiles16 fourstate function-tile function-top early-tile early-top \
-	floorplan-check size top-inputs
+	floorplan-check size top-inputs pictures
 
 # REFERENCE MODEL
 model-check:
@@ -61,3 +61,10 @@ floorplan-check: tile-checks
 # EVERY CHECK OF A LANDING
 ci:
 	bash scripts/ci.sh
+
+# PICTURES FOR THE DOCUMENTS
+# doc/images holds reduced copies of the layout pictures that the flows draw.
+pictures: tile-image top-picture
+	mkdir -p doc/images
+	convert build/flow_tile/obt_tile.place.png -resize 500x500 doc/images/obt_tile_placed.png
+	convert build/flow_top/placed.png -resize 600x600 doc/images/obt_top_placed.png

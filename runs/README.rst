@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS with ideal clocks
+unless the stage says otherwise. A record of each run stands beside this
+table.
+
+====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
+run   design and change                 stage reached    WNS ps    TNS ns    hold   overflow    DRC    area um2
+====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
+01    tile, first synthesis             synthesis        n/a       n/a       n/a    n/a         n/a    5,654
+01    tile, shared front end            synthesis        n/a       n/a       n/a    n/a         n/a    4,890
+02    tile, first placement             placement        -186.3    -215.5    +14.2  n/a         n/a    9,323 die
+02    tile, shared front end, budgets   placement        -22.2     -0.91     +15.0  n/a         n/a    9,323 die
+03    top, 16 tiles, one bus register   global route     -194      -2.3      -1.9   28,295      n/a    n/a
+03    top, 12 tiles, group copies free  global route     -494      n/a       n/a    609,357     n/a    n/a
+03    top, 12 tiles, fenced copies      global route     -26.8     -0.06     +16.1  147,776     n/a    196,900 die
+====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
+
+The top's slack in its global-route column is after placement; with
+global-route parasitics it is -111 ps.
