@@ -277,3 +277,95 @@ register                            content
 ``slice_entry_{x,y,z}_q``           entry distance per axis, current child
 ``slice_exit_{x,y,z}_q``            exit distance per axis, current child
 ==================================  ===========================================
+
+Size and tile count
+-------------------
+
+The first synthesis at 889 ps gave 30,715 cells for a tile (8,093 registers,
+4,890 um2) and about 19,900 for the top, including one node-bus register copy
+for each group of four tiles. Sixteen tiles would make about 511,000 cells
+and twelve about 388,000, so twelve come nearer the planned 431,000 and
+``TILES`` is 12. The block then sustains 1.5 node tests per cycle. A tile
+would have to come under about 29,500 cells for sixteen to be nearer.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline follows from its synthesized area with scan flops at 60%
+starting utilization. The width is held at 104 um so that the 1,345 pins fit
+on the north edge at the M7 pitch, node bus bit i of port 0 beside bit i of
+port 1. The height comes out at about 90 um. The tile's signals use M1 to M6.
+Its power grid has M1 rails, M5 straps and M6 stripes, and the M6 stripes are
+its supply pins along their whole length.
+
+The sliced registers stand in 22 columns between the node buffer and the
+sorter, in data-flow order (front end, slab copy, plane-test registers), bit
+i of a word on row i. They are placed at their final scan-flop size and fixed
+before placement, so that repair and the clock tree cannot move them.
+
+Top
+~~~
+
+=====================  ==================================================
+region                 placement
+=====================  ==================================================
+bounding box           440 x 447 um
+notch                  northeast, 200 x 192 um, about a fifth of the box
+south arm              tiles 0 to 7, four columns of two, pins north
+spine                  64 um high over the full width, top logic and bus
+west arm               tiles 8 to 11, two columns of two, mirrored (MX)
+intake strip           between the west arm and the notch, node0 skid
+channels               8 um between tiles
+=====================  ==================================================
+
+Node0 pins are on the notch's west edge and node1 pins on its south edge, in
+bit order. Ray, result, reset and scan pins are on the west edge within the
+spine's height, and ``clk`` is at the notch's inner corner. Top signals use up
+to M7, and M8 and M9 carry power.
+
+The spine is sized by tracks. Its horizontal load is the three node-bus
+copies for their own spans (1,158 wires each), the ray bus and controls
+(about 140) and the result buses (about 150). At 48 um its M2, M4 and M6 ran
+above 100% in the first global route, and at 64 um they run at 71 to 76%.
+
+Each group's node-bus register copy is fenced in the spine beside its group,
+and each bus wire has one repeater above the far column. Over the tiles the
+bus drops to the tile pins on M7, which is about 40% used there.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. The tile's are derived from the
+top: every tile input comes from a top flop within about 400 um, and every
+tile output goes to a flop beside the tile's column.
+
+================================  ========  ========  ===========================
+tile ports                        outside   inside    reason
+================================  ========  ========  ===========================
+node bus, ray bus, configuration  560 ps    299 ps    registered at the tile pins
+``rst_n``, ``res_ready``          560 ps    299 ps    fanned out inside the tile
+results, done pulses, scan out    500 ps    359 ps    leave from flops
+every port in shift mode          2.0 ns
+================================  ========  ========  ===========================
+
+Clocks, reset and scan
+----------------------
+
+``clk`` is the only clock, 889 ps in function mode and 5 ns in scan shift.
+Clock gates are ``ICGx1`` cells behind the ``obt_clock_gate`` wrapper, with
+their test enable on ``scan_en``. They gate the node buffer entries, the ray
+slots, the front-end stages, the slab and sorter when idle, the skid entries
+and the result registers.
+
+``rst_n`` is synchronous. It is registered at the west edge and passed to the
+tiles through a second register stage, so the ready outputs stay low until
+the reset has reached every tile (see the interface note).
+
+Every flop is swapped to a scan flop after the floorplan and stitched by
+location after global placement. The tile has two chains. At the top, chains
+2k and 2k+1 will run through a share of the top's flops and then tile k's two
+chains. At twelve tiles chains 24 to 31 run through top flops alone. The top
+chains are not stitched yet.
