@@ -7,7 +7,7 @@ include tools/flow.mk
 include tools/top.mk
 
 .PHONY: ci model-check unit bench tiles16 fourstate function-tile function-top early-tile early-top \
-	floorplan-check size top-inputs pictures
+	floorplan-check size top-inputs pictures top-floorplan-check
 
 # REFERENCE MODEL
 model-check:
@@ -57,6 +57,12 @@ early-top: top-inputs
 	signoff run signoff/obt_top.toml -j $(THREADS) --early build/flow_top/synth/obt_top.v --out build/ci/top_early
 
 floorplan-check: tile-checks
+
+# The top is placed against the placed tile's abstract and held to the floorplan targets.
+top-floorplan-check: top-inputs
+	$(MAKE) --no-print-directory top-place top-defs TOP_THREADS=$(THREADS)
+	python3 scripts/check_top_floorplan.py --def build/flow_top/def/3_3_place_gp.def --config flow/top/config.mk \
+		--lef build/flow_tile/views/obt_tile.lef
 
 # EVERY CHECK OF A LANDING
 ci:
