@@ -2,6 +2,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_THREADS ?= 4
+TILE_ROUTE_THREADS ?= 8
 
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
@@ -15,7 +16,7 @@ TILE_RTL ?= rtl/obt_pkg.sv $(filter-out rtl/obt_pkg.sv $(TOP_ONLY_UNITS:%=rtl/%.
     $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/obt_*.sv))))
 TILE_SDC := constraints/obt_tile.sdc
 TILE_FLOW := flow/tile
-TILE_HOOKS := $(sort $(wildcard $(PROJECT_ROOT)/$(TILE_FLOW)/*.tcl))
+TILE_HOOKS := $(filter-out %/image.tcl %/views.tcl,$(sort $(wildcard $(PROJECT_ROOT)/$(TILE_FLOW)/*.tcl)))
 
 # OUTPUTS
 TILE_BUILD := $(PROJECT_ROOT)/build/flow_tile
@@ -23,8 +24,12 @@ TILE_SYNTH := $(TILE_BUILD)/synth
 TILE_ORFS := $(TILE_BUILD)/orfs
 TILE_RESULTS := $(TILE_ORFS)/results/asap7/obt_tile/base
 TILE_REPORTS := $(TILE_ORFS)/reports/asap7/obt_tile/base
+TILE_LOGS := $(TILE_ORFS)/logs/asap7/obt_tile/base
+TILE_FINAL := $(TILE_BUILD)/final
+TILE_VIEWS := $(TILE_BUILD)/views
 
-.PHONY: tile-synth tile-place tile-image tile-checks tile-equivalence tile-equivalence-placed tile-rtl-list FORCE
+.PHONY: tile-synth tile-place tile-route tile-final tile-views tile-final-checks tile-image tile-checks tile-equivalence \
+    tile-equivalence-placed tile-rtl-list FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -62,7 +67,7 @@ tile-place: $(TILE_BUILD)/obt_tile.place.def
 
 $(TILE_BUILD)/obt_tile.place.def: $(TILE_BUILD)/place.stamp
 	rm -rf $(TILE_ORFS)
-	$(ORFS_TILE) $(TILE_RESULTS)/3_place.odb
+	$(ORFS_TILE) $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc
 	for stage in 2_1_floorplan 2_3_floorplan_tapcell 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place; do \
 	    LAYOUT_ODB=$(TILE_RESULTS)/$$stage.odb LAYOUT_DEF=$(TILE_RESULTS)/$$stage.def \
 	        $(LAYPNR) -exit -no_init -threads 1 $(PROJECT_ROOT)/tools/odb_to_def.tcl > $(TILE_ORFS)/def_$$stage.log 2>&1 || exit 1; \
@@ -71,6 +76,60 @@ $(TILE_BUILD)/obt_tile.place.def: $(TILE_BUILD)/place.stamp
 	cp $(TILE_RESULTS)/obt_tile.abstract.lef $(TILE_BUILD)/obt_tile.lef
 	cp $(TILE_REPORTS)/place_timing.rpt $(TILE_BUILD)/obt_tile.place_timing.rpt
 	cp $(TILE_RESULTS)/3_place.def $@
+
+# LAYOUT FROM THE CLOCK TREE TO GDS
+# The placed stage is marked old, so that the flow starts at the tree and never redoes placement on a date alone.
+# The later stages are cleared first, so each run from a new placement redoes all of them.
+TILE_ROUTE_STAGES := 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
+
+tile-route: $(TILE_BUILD)/obt_tile.route.def
+
+$(TILE_BUILD)/obt_tile.route.def: $(TILE_BUILD)/obt_tile.place.def
+	rm -f $(TILE_RESULTS)/[456]_* $(TILE_RESULTS)/route.guide $(TILE_LOGS)/[456]_* $(TILE_REPORTS)/[456]_*
+	$(ORFS_TILE) NUM_CORES=$(TILE_ROUTE_THREADS) -o $(TILE_RESULTS)/3_place.odb \
+	    $(TILE_RESULTS)/3_place.sdc $(TILE_RESULTS)/6_final.gds > $(TILE_ORFS)/route.log 2>&1 || { tail -30 $(TILE_ORFS)/route.log; exit 1; }
+	for stage in $(TILE_ROUTE_STAGES); do \
+	    LAYOUT_ODB=$(TILE_RESULTS)/$$stage.odb LAYOUT_DEF=$(TILE_RESULTS)/$$stage.def \
+	        $(LAYPNR) -exit -no_init -threads 1 $(PROJECT_ROOT)/tools/odb_to_def.tcl > $(TILE_ORFS)/def_$$stage.log 2>&1 || exit 1; \
+	done
+	grep -h "CTS-0901\|LPN-0001\] clock_tree" $(TILE_LOGS)/4_1_cts.log > $(TILE_BUILD)/obt_tile.route_summary.txt
+	grep -h "Total wirelength\|Number of violations\|total drv\|Elapsed" $(TILE_LOGS)/5_*.log $(TILE_LOGS)/6_*.log \
+	    >> $(TILE_BUILD)/obt_tile.route_summary.txt
+	cp $(TILE_REPORTS)/cts_clock.rpt $(TILE_BUILD)/obt_tile.cts_clock.rpt
+	cp $(TILE_REPORTS)/final_timing.rpt $(TILE_BUILD)/obt_tile.final_timing.rpt
+	cp $(TILE_RESULTS)/6_final.def $@
+
+# FINAL LAYOUT
+tile-final: $(TILE_FINAL)/obt_tile.def
+
+$(TILE_FINAL)/obt_tile.def: $(TILE_BUILD)/obt_tile.route.def
+	rm -rf $(TILE_FINAL) && mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/obt_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/obt_tile.v
+	cp $(TILE_RESULTS)/6_final.def $@
+
+tile-final-checks: $(TILE_FINAL)/obt_tile.def
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $< --config $(PROJECT_ROOT)/$(TILE_FLOW)/config.mk \
+	    --sites $(TILE_BUILD)/obt_tile.slice_sites.tsv
+	python3 $(PROJECT_ROOT)/scripts/slice_report.py --def $< --sites $(TILE_BUILD)/obt_tile.slice_sites.tsv
+
+# VIEWS FOR THE TOP
+# Each corner is written in a session of its own: with several corners loaded, the fast model takes the slow
+# clock-to-output. The abstract is written in the first one.
+tile-views: $(TILE_VIEWS)/obt_tile.lef
+
+$(TILE_BUILD)/views.stamp: $(TILE_FINAL)/obt_tile.def FORCE
+	$(call content_stamp,$(LAYPNR) -version,$(TILE_FINAL)/obt_tile.def $(TILE_SDC) $(TILE_FLOW)/views.tcl)
+
+$(TILE_VIEWS)/obt_tile.lef: $(TILE_BUILD)/views.stamp
+	rm -rf $(TILE_VIEWS).new && mkdir -p $(TILE_VIEWS).new
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS).new PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func \
+	    TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef TILE_SDC=$(PROJECT_ROOT)/$(TILE_SDC) \
+	        $(LAYPNR) -exit -no_init -threads $(TILE_THREADS) $(PROJECT_ROOT)/$(TILE_FLOW)/views.tcl \
+	        > $(TILE_VIEWS).new/views_$$corner.log 2>&1 || { tail -20 $(TILE_VIEWS).new/views_$$corner.log; exit 1; }; \
+	done
+	rm -rf $(TILE_VIEWS) && mv $(TILE_VIEWS).new $(TILE_VIEWS)
 
 # PICTURE
 tile-image: $(TILE_BUILD)/obt_tile.place.png
