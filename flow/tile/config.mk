@@ -9,12 +9,20 @@ PROJECT_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# Repair after placement sees both ends of the kit: setup at the slow corner, hold at the fast one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # The platform list is replaced as a whole because it bars the scan flops, which the scan swap needs,
 # and it allows flops that have no scan twin.
 override export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
 
 # CONSTRAINTS
 export SDC_FILE = $(PROJECT_ROOT)/constraints/obt_tile.sdc
+# The flow unsets SDC_FILE before the clock tree, and the port budgets must be read again behind it.
+export TILE_SDC_FILE = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/parasitics.tcl
 
 # FLOORPLAN
 # These are the inputs of outline.tcl, which sizes the tile from the netlist.
@@ -41,8 +49,28 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export SCAN_STRIP_WIDTH = 6.48
-export SCAN_LEAF_BIN = 8.64
+# Under the dense slice columns a leaf bin of 8.64 um gave one scan-enable buffer nearly 100 flops and a slew over
+# the library's 320 ps limit, so the bins are smaller.
+export SCAN_LEAF_BIN = 6.48
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/place_report.tcl
+
+# CLOCK TREE
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
+
+# REPAIR MARGINS
+# The hold margin leaves room for the few picoseconds that flat timing at the top reads worse than the tile alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# THRESHOLD VOLTAGES
+# The share is kept below the limit of a quarter, because repair on the global routes adds a few SLVT cells again.
+export TILE_SLVT_SHARE = 0.225
+export TILE_VT_KEEP_SLACK = 20
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_report.tcl
 
 # RUNS
 export NUM_CORES ?= 4

@@ -95,9 +95,9 @@ while {[llength $sinks] > 12} {
     set index 0
     foreach key [lsort [dict keys $groups]] {
         set members [dict get $groups $key]
-        set name "scan_en_tree_${level}_$index"
-        set net [odb::dbNet_create $block $name]
-        set buffer [odb::dbInst_create $block $master $name]
+        # A net and a cell of one name stop some netlist readers, so the two are named apart.
+        set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+        set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
         set sum_x 0
         set sum_y 0
         foreach member $members {
