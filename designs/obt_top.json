@@ -3,6 +3,7 @@
   "files": [
     "rtl/obt_pkg.sv",
     "rtl/obt_clock_gate.sv",
+    "rtl/obt_check_enable.sv",
     "rtl/obt_fp32_normalize.sv",
     "rtl/obt_fp32_sub.sv",
     "rtl/obt_round16.sv",
@@ -69,7 +70,8 @@
     "inc": [],
     "data": [
       "tests/cases/known_answer.txt",
-      "tests/cases/model_vectors.hex"
+      "tests/cases/model_vectors.hex",
+      "tests/cases/edge_vectors.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -82,6 +84,7 @@
       "+test=pairing",
       "+test=back_to_back",
       "+test=known",
+      "+test=edges",
       "+test=reset +seed=3",
       "+test=random +seed=7"
     ]

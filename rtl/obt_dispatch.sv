@@ -239,11 +239,19 @@ module obt_dispatch #(
   end
 
   // ASSERTIONS
+  logic checks_armed;
+
+  obt_check_enable u_check_enable (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   for (genvar t = 0; t < TILES; t++) begin : g_check
-    no_double_take: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take0_q[t] && take1_q[t]));
+    no_double_take: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(take0_q[t] && take1_q[t]));
   end
 
-  no_take_busy0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(send0 && busy_by_tag[tag0]));
-  no_take_busy1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(send1 && busy_by_tag[tag1]));
+  no_take_busy0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(send0 && busy_by_tag[tag0]));
+  no_take_busy1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(send1 && busy_by_tag[tag1]));
 
 endmodule

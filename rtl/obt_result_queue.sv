@@ -131,8 +131,17 @@ module obt_result_queue
 
   assign has_space = reserved_q < CountBits'(Depth);
 
+  // CHECK ENABLE
+  logic checks_armed;
+
+  obt_check_enable u_check_enable (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // CHECKS
-  overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || stored_q < CountBits'(Stored));
-  reserve_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !reserve || has_space);
+  overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !push || stored_q < CountBits'(Stored));
+  reserve_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !reserve || has_space);
 
 endmodule

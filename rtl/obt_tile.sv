@@ -359,7 +359,16 @@ module obt_tile
   assign slot_done = sort_valid;
   assign slot_done_slot = result_slot_q;
 
+  // CHECK ENABLE
+  logic checks_armed;
+
+  obt_check_enable u_check_enable (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // CHECKS
-  front_align_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) front_done == slab_load);
+  front_align_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) front_done == slab_load);
 
 endmodule

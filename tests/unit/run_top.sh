@@ -118,7 +118,7 @@ for tiles in 12 16; do
   verilator --binary --timing -j 2 --assert --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$dir" --top-module obt_top_tb -o obt_top_tb -GTILES=$tiles \
-    "$root/rtl/obt_pkg.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$root/rtl/obt_clock_gate.sv" \
+    "$root/rtl/obt_pkg.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$root/rtl/obt_clock_gate.sv" "$root/rtl/obt_check_enable.sv" \
     "$root/rtl/obt_skid2.sv" "$root/rtl/obt_node_intake.sv" "$root/rtl/obt_dispatch.sv" \
     "$root/rtl/obt_ray_port.sv" "$root/rtl/obt_config.sv" "$root/rtl/obt_responder.sv" \
     "$root/rtl/obt_merge_node.sv" "$root/rtl/obt_result_merge.sv" "$root/rtl/obt_reset.sv" \
