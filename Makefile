@@ -40,10 +40,9 @@ function-tile:
 function-top:
 	signoff run signoff/obt_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/top_function
 
-# The top is synthesized against the placed tile's timing view.
+# The top is synthesized against the routed tile's timing views.
 top-inputs:
-	$(MAKE) --no-print-directory tile-place TILE_THREADS=$(THREADS)
-	$(MAKE) --no-print-directory tile-views-placed TOP_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory tile-views TILE_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory top-synth TOP_THREADS=$(THREADS)
 
 size:

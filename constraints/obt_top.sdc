@@ -74,4 +74,8 @@ if {$mode eq "shift"} {
     budget_inputs $outside [get_ports rst_n] 445
 
     budget_outputs $outside [get_ports scan_out*] 400
+
+    # With scan_en low the chains do not shift, and scan_out only shows the last flop of each chain.
+    # Its budget applies in shift mode alone, so the output is kept but its paths are not timed in func.
+    set_false_path -to [get_ports scan_out*]
 }

@@ -111,6 +111,7 @@ foreach inst [$block getInsts] {
 }
 
 set count 0
+set repeaters {}
 dict for {net_name net_loads} $loads {
     set far {}
     set far_distance -1.0
@@ -138,6 +139,85 @@ dict for {net_name net_loads} $loads {
         -buffer_name bus_${arm}_${column} -net_name bus_${arm}_${column}]
     set_dont_touch $buffer
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
+    dict lappend repeaters [list $arm $column] [$block findInst [get_full_name $buffer]]
     incr count
 }
 puts "Node bus: $count far column repeaters"
+
+# The repeaters are fenced into a band at the spine's edge over their column. Left free, the placer
+# pulled them towards their far row's pins and down into the column channels, and their wires then
+# crossed the tiles sideways.
+dict for {key insts} $repeaters {
+    lassign $key arm column
+    set height [snap_up [expr {[cell_area $insts $dbu] / $tile_width / $band_density}] $row_height]
+    set box_x [expr {$column * $pitch_x}]
+    if {$arm eq "south"} {
+        set box_y [expr {[dict get $geometry spine_low] + $band_clearance}]
+    } else {
+        set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $height}]
+    }
+    fence repeaters_${arm}_$column $insts [list $box_x $box_y [expr {$box_x + $tile_width}] [expr {$box_y + $height}]] $dbu
+}
+
+# RAY BUS AND CONTROL REPEATERS
+# Each ray bus and configuration wire reaches all twelve tiles. One repeater a tile column sits in that
+# column's band at the spine's edge, so that every column's two tiles hang straight below it on M7, and
+# the placer buffers only the trunk along the spine. The tiles' own controls (take, ray_valid,
+# res_ready) and the reset get one there too, because the placer cannot buffer the run over the near
+# tile to a far row's pin. The repeaters and their column wires are dont_touch, as on the node bus.
+proc band_group {block x y dbu} {
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return $group
+            }
+        }
+    }
+    return NULL
+}
+
+set ray_loads {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tile} continue
+    lassign [$inst getLocation] x y
+    set column [expr {int(round($x / double($dbu) / $pitch_x))}]
+    set arm [expr {[$inst getOrient] eq "R0" ? "south" : "west"}]
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(ray_(data|slot|beat|valid)|cfg_|take[01]$|res_ready$|rst_n$)} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        dict lappend ray_loads [$net getName] [list $arm $column $iterm]
+    }
+}
+
+set count 0
+dict for {net_name net_loads} $ray_loads {
+    set columns {}
+    foreach load $net_loads {
+        lassign $load arm column iterm
+        dict lappend columns [list $arm $column] $iterm
+    }
+    dict for {key iterms} $columns {
+        lassign $key arm column
+        set sum 0.0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set sum [expr {$sum + $pin_x / double($dbu)}]
+        }
+        set x [expr {$sum / [llength $iterms]}]
+        set y [expr {$arm eq "south" ? [dict get $geometry spine_low] + $band_clearance + 0.5 : [dict get $geometry spine_high] - $band_clearance - 0.5}]
+        set buffer [insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $iterms { sta::find_pin [$iterm getName] }] \
+            -location [list $x $y] -buffer_name ray_${arm}_${column} -net_name ray_${arm}_${column}]
+        set_dont_touch $buffer
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+        set inst [$block findInst [get_full_name $buffer]]
+        set group [band_group $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $dbu]
+        if {$group ne "NULL"} {
+            $group addInst $inst
+        }
+        incr count
+    }
+}
+puts "Ray bus and controls: $count column repeaters"

@@ -8,19 +8,29 @@ export PLATFORM = asap7
 export WORK_HOME ?= $(TOP_ROOT)/build/flow_top
 
 export SDC_FILE = $(TOP_ROOT)/constraints/obt_top.sdc
+# The flow unsets SDC_FILE before the clock tree, and the port budgets must be read again behind it.
+export TOP_SDC_FILE = $(SDC_FILE)
 export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/obt_top.v
 
 # LIBRARIES
 # Timing is judged at the slow corner. LVT comes first, RVT serves leakage and SLVT the paths that need it.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export DONT_USE_CELLS += DFFHQx4*
+
+# The platform list bars the scan flops and allows flops without a scan twin, so it is replaced whole.
+override export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
 
 # TILE VIEWS
 export TOP_TILE_LEF ?= $(TOP_ROOT)/build/flow_tile/views/obt_tile.lef
 export TOP_TILE_LIB ?= $(TOP_ROOT)/build/flow_tile/views/obt_tile_SS.lib
+export TOP_TILE_FAST_LIB ?= $(TOP_ROOT)/build/flow_tile/views/obt_tile_FF.lib
 export ADDITIONAL_LEFS += $(TOP_TILE_LEF)
 export ADDITIONAL_LIBS += $(TOP_TILE_LIB)
+
+# Setup is repaired at the slow corner and hold at the fast one, each with the tile's own view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_FAST_LIB)
 
 # FLOORPLAN
 # The die is the L that flow/top/outline.tcl derives from the tile outline. The core follows the die
@@ -33,6 +43,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 
 # ROUTING
 # Signals stay on M2 to M7, and M8 and M9 carry only the supply.
@@ -41,8 +52,36 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/bus.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export OR_SEED = 1
+
+# SCAN
+# Chains 2k and 2k+1 take SCAN_TILE_FLOPS top flops each and then tile k's chains 0 and 1, of SCAN_TILE_CHAIN
+# flops. The other chains share the rest of the top's flops. A small share keeps the longest chain
+# close to the tile's own.
+export SCAN_TILE_FLOPS = 64
+export SCAN_TILE_CHAIN = 4046 4047
+export SCAN_STRIP_WIDTH = 6.48
+export SCAN_LEAF_BIN = 8.64
+export TOP_SCAN_CHAINS ?= $(WORK_HOME)/scan_chains.tsv
+
+# CLOCK TREE
+# The tree starts at clk on the notch's inner corner. The tiles' clock pins are balanced against their
+# insertion delay, which the tree builder reads from the tile view's clock tree path arcs.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# GLOBAL ROUTE
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_report.tcl
+# A congested route is kept, to be read, and the detailed route is not started from it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

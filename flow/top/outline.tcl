@@ -2,8 +2,8 @@
 # Every size of the L follows from the tile's outline and the margins below, so a new tile abstract only
 # needs this file run again (make reads the die from it through tclsh).
 
-set ::top_channel 8.0        ;# between tiles, repeaters and straps only
-set ::top_spine 64.0         ;# spine height, set by the node bus trunk's tracks
+set ::top_channel 10.0       ;# between tiles, wires and straps only
+set ::top_spine 88.0         ;# spine height, set by the horizontal tracks at the west column gap
 set ::top_strip 24.0         ;# intake strip between the west arm and the notch
 set ::top_site {0.054 0.27}  ;# placement site, so that the die's edges fall on whole sites and rows
 set ::top_columns_south 4

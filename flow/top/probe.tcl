@@ -35,11 +35,10 @@ foreach port {res0_ready res1_ready} {
 report_checks -from [get_ports ray_config] -to [get_ports ray_ready] -unconstrained > ray_config_to_ready.txt
 
 # GLOBAL ROUTE
-# The node bus meets the tiles' pins at the full M7 pitch and runs straight down, so M7 gets no derate.
-# The lower layers keep the platform's 25%.
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.0
-set_routing_layers -signal M2-M7
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+source [file join [file dirname [info script]] fastroute.tcl]
 global_route -allow_congestion -congestion_report_file congestion.rpt -verbose
 
 # CONGESTION BY REGION
@@ -132,6 +131,40 @@ foreach {name layers boxes} $regions {
     }
 }
 close $table
+
+# GUIDES OVER THE TILES
+# Below M7 a tile leaves the top no capacity, so every guide there is overflow. The guides are counted
+# in gcells per layer and net, a gcell in from the tile's edge, where the pins are reached.
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tile} continue
+    set box [$inst getBBox]
+    lappend tile_boxes [list [expr {[$box xMin] + $gcell}] [expr {[$box yMin] + $gcell}] \
+        [expr {[$box xMax] - $gcell}] [expr {[$box yMax] - $gcell}]]
+}
+set crossing {}
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        set layer_name [[$guide getLayer] getName]
+        if {$layer_name ni {M2 M3 M4 M5 M6}} continue
+        set box [$guide getBox]
+        foreach tile_box $tile_boxes {
+            lassign $tile_box low_x low_y high_x high_y
+            set width [expr {min([$box xMax], $high_x) - max([$box xMin], $low_x)}]
+            set height [expr {min([$box yMax], $high_y) - max([$box yMin], $low_y)}]
+            if {$width <= 0 || $height <= 0} continue
+            dict incr crossing "$layer_name\t[$net getName]" [expr {max(1, round(double($width) / $gcell) * round(double($height) / $gcell))}]
+        }
+    }
+}
+set table [open guides_over_tiles.tsv w]
+puts $table "layer\tnet\tgcells"
+foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $crossing] {
+    puts $table "$key\t$count"
+}
+close $table
+puts "Guides over the tiles: [dict size $crossing] net and layer pairs"
 
 # ROUTED ESTIMATE
 estimate_parasitics -global_routing
