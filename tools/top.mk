@@ -1,5 +1,6 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_THREADS ?= 4
+TOP_PNR_THREADS = 8
 TOP_WORK ?= $(TOP_ROOT)/build/flow_top
 TOP_VIEWS ?= $(TOP_ROOT)/build/flow_tile/views
 TOP_TILE_LEF ?= $(TOP_VIEWS)/obt_tile.lef
@@ -8,27 +9,14 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/obt_top/base
 TOP_RTL = $(TOP_ROOT)/rtl/obt_pkg.sv $(filter-out %/obt_pkg.sv,$(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
+TOP_TILE_FAST_LIB ?= $(TOP_VIEWS)/obt_tile_FF.lib
+
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
-	WORK_HOME=$(TOP_WORK) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
-	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
+	WORK_HOME=$(TOP_WORK) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_PNR_THREADS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tile-views-placed top-synth top-place top-defs top-probe top-picture top-all
-
-# PLACED TILE VIEWS
-# Stand-ins until the routed views exist, from the placed tile. Each corner's model is written in a
-# session of its own, and the sign-off configuration names all three.
-TOP_TILE_PLACED ?= $(TOP_ROOT)/build/flow_tile/orfs/results/asap7/obt_tile/base/3_place.odb
-
-tile-views-placed:
-	mkdir -p $(TOP_VIEWS)
-	cp $(TOP_ROOT)/build/flow_tile/obt_tile.lef $(TOP_VIEWS)/obt_tile.lef
-	for corner in SS TT FF; do \
-		cd $(TOP_ROOT) && VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TILE_ODB=$(TOP_TILE_PLACED) \
-			TILE_SDC=constraints/obt_tile.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(TOP_PLATFORM) \
-			laypnr -threads $(TOP_THREADS) -exit -no_splash flow/top/tile_views.tcl > $(TOP_VIEWS)/placed_views_$$corner.log 2>&1 \
-			|| { tail -20 $(TOP_VIEWS)/placed_views_$$corner.log; exit 1; }; \
-	done
+.PHONY: top-synth top-place top-cts top-grt top-route top-defs top-probe top-picture top-all
 
 # SYNTHESIS
 top-synth:
@@ -40,23 +28,47 @@ top-synth:
 # The stock flow would synthesize again: its synthesis outputs are taken from ours and marked old.
 top-place:
 	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
 	cp $(TOP_WORK)/synth/obt_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/obt_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) $(TOP_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory top-defs
+
+# CLOCK TREE AND ROUTING
+# Each stage writes its DEF as soon as it ends. Detailed routing starts only from a global route
+# without overflow, read from the router's final congestion table.
+top-cts:
+	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory top-defs
+
+top-grt:
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory top-defs
+
+top-route: top-grt
+	@overflow=$$(awk '/Final congestion report/ {table = 1} table && /^Total/ {print $$NF; exit}' \
+		$(TOP_WORK)/logs/asap7/obt_top/base/5_1_grt.log); \
+	if [ "$$overflow" != "0" ]; then echo "global route overflow $$overflow: no detailed routing"; exit 1; fi
+	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory top-defs
+	mkdir -p $(TOP_WORK)/final
+	cp $(TOP_WORK)/def/6_final.def $(TOP_WORK)/final/obt_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final/obt_top.gds
 
 # A DEF of every stage, for the sign-off checks and for the picture.
 top-defs:
 	mkdir -p $(TOP_WORK)/def
-	for odb in $(TOP_RESULTS)/[23]_*.odb; do \
-		TOP_ODB=$$odb TOP_DEF_DIR=$(TOP_WORK)/def laypnr -threads $(TOP_THREADS) -exit -no_splash \
+	rm -f $(TOP_WORK)/def/*.def
+	for odb in $(TOP_RESULTS)/[2-6]_*.odb; do \
+		TOP_ODB=$$odb TOP_DEF_DIR=$(TOP_WORK)/def laypnr -threads $(TOP_PNR_THREADS) -exit -no_splash \
 			$(TOP_ROOT)/flow/top/write_def.tcl >> $(TOP_WORK)/def/write_def.log 2>&1 || exit 1; \
 	done
 
 top-probe:
 	mkdir -p $(TOP_WORK)/probe
 	cd $(TOP_WORK)/probe && TOP_PLATFORM=$(TOP_PLATFORM) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
-		TOP_SDC=$(TOP_ROOT)/constraints/obt_top.sdc TOP_THREADS=$(TOP_THREADS) TOP_PLACED=$(TOP_RESULTS)/3_place.odb \
-		laypnr -threads $(TOP_THREADS) -exit -no_splash $(TOP_ROOT)/flow/top/probe.tcl > probe.log 2>&1
+		TOP_SDC=$(TOP_ROOT)/constraints/obt_top.sdc TOP_THREADS=$(TOP_PNR_THREADS) TOP_PLACED=$(TOP_RESULTS)/3_place.odb \
+		laypnr -threads $(TOP_PNR_THREADS) -exit -no_splash $(TOP_ROOT)/flow/top/probe.tcl > probe.log 2>&1
 
 top-picture:
 	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_PLATFORM=$(TOP_PLATFORM) TOP_TILE_LEF=$(TOP_TILE_LEF) \
