@@ -312,13 +312,13 @@ Top
 =====================  ==================================================
 region                 placement
 =====================  ==================================================
-bounding box           440 x 447 um
-notch                  northeast, 200 x 192 um, about a fifth of the box
+bounding box           446 x 475 um
+notch                  northeast, 204 x 194 um, about a fifth of the box
 south arm              tiles 0 to 7, four columns of two, pins north
-spine                  64 um high over the full width, top logic and bus
+spine                  88 um high over the full width, top logic and bus
 west arm               tiles 8 to 11, two columns of two, mirrored (MX)
 intake strip           between the west arm and the notch, node0 skid
-channels               8 um between tiles
+channels               10 um between tiles, no cells
 =====================  ==================================================
 
 Node0 pins are on the notch's west edge and node1 pins on its south edge, in
@@ -328,12 +328,19 @@ to M7, and M8 and M9 carry power.
 
 The spine is sized by tracks. Its horizontal load is the three node-bus
 copies for their own spans (1,158 wires each), the ray bus and controls
-(about 140) and the result buses (about 150). At 48 um its M2, M4 and M6 ran
-above 100% in the first global route, and at 64 um they run at 71 to 76%.
+(about 140) and the result buses (about 150). Groups 0 and 2 both cross the
+gap between the two western columns, so about 3,000 wires meet there. At
+48 um the spine's M2, M4 and M6 ran above 100% in the first global route, at
+64 um they ran at 71 to 76% with overflow spilling over the tiles, and at
+88 um, with M4 and M6 derated by 15% instead of 25%, the probe routes with
+2 tracks of overflow.
 
-Each group's node-bus register copy is fenced in the spine beside its group,
-and each bus wire has one repeater above the far column. Over the tiles the
-bus drops to the tile pins on M7, which is about 40% used there.
+The arms carry a hard placement blockage and no rows, so no top cell lands
+over or between the tiles. Each group's node-bus register copy is fenced in
+the spine beside its group, and each bus wire has one repeater fenced at the
+spine edge above the far column. The ray bus and the per-tile controls get
+one repeater per column. Over the tiles the bus drops to the tile pins on
+M7.
 
 Port budgets
 ------------
