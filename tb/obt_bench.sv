@@ -239,6 +239,34 @@ module obt_bench
     return ray;
   endfunction
 
+  // An old ray, a new ray differing from it in every beat, and a node whose answer with the new ray changes
+  // when any one beat is taken from the old one. The ray bus carries bits 64b+63:64b in beat b.
+  function automatic bit beat_case(output logic [255:0] old_ray, output logic [255:0] new_ray,
+                                   output logic [575:0] node);
+    result_t      answer;
+    logic [255:0] mixed;
+    bit           found;
+    for (int tries = 0; tries < 200; tries++) begin
+      new_ray = make_ray(1'b0);
+      new_ray[255:192] = {PlusInf, 32'h0};
+      old_ray = make_ray(1'b0);
+      old_ray[255:192] = {fp32(rand_real(2.0, 12.0)), fp32(rand_real(0.5, 1.5))};
+      node = make_node(new_ray, 1'b0);
+      answer = model(node, new_ray, cfg_closed, cfg_sort, cfg_miss);
+      found = 1'b1;
+      for (int beat = 0; beat < 4; beat++) begin
+        mixed = new_ray;
+        mixed[64 * beat +: 64] = old_ray[64 * beat +: 64];
+        if (old_ray[64 * beat +: 64] == new_ray[64 * beat +: 64]
+            || model(node, mixed, cfg_closed, cfg_sort, cfg_miss) == answer)
+          found = 1'b0;
+      end
+      if (found)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // STIMULUS QUEUES
   function automatic int push_node(int port, logic [6:0] tag, logic [575:0] data, int at_cycle = 0,
                                    int wait_id = -1, int wait_gap = 1);
@@ -875,6 +903,55 @@ module obt_bench
     wait_idle();
     check_gap("queued node and load in one cycle", first, load, 0);
 
+    // Back-to-back loads, each followed at once by a node that needs every beat of its new ray
+    begin
+      logic [255:0] old_rays [12];
+      logic [255:0] new_rays [12];
+      logic [575:0] nodes [12];
+      logic [6:0]   tags [12];
+      int           loads [12];
+      int           nodes_after [12];
+      for (int k = 0; k < 12; k++) begin
+        tags[k] = k < 6 ? make_tag(0, k) : make_tag(TILES - 1, k - 6);
+        if (!beat_case(old_rays[k], new_rays[k], nodes[k]))
+          fail($sformatf("no ray pair found whose every beat shows for tag %s", tag_name(tags[k])));
+        void'(push_ray(tags[k], old_rays[k]));
+      end
+      wait_idle();
+      for (int k = 0; k < 12; k++) begin
+        loads[k] = push_ray(tags[k], new_rays[k]);
+        nodes_after[k] = push_node(k % 2, tags[k], nodes[k], 0, loads[k], 1);
+      end
+      wait_idle();
+      for (int k = 0; k < 12; k++)
+        check_gap($sformatf("node right behind the load of %s", tag_name(tags[k])), loads[k],
+                  nodes_after[k], 1);
+
+      // The same with an older node of the slot in flight, so the load waits for it
+      for (int k = 0; k < 12; k++) begin
+        if (!beat_case(old_rays[k], new_rays[k], nodes[k]))
+          fail($sformatf("no ray pair found whose every beat shows for tag %s", tag_name(tags[k])));
+        void'(push_ray(tags[k], old_rays[k]));
+      end
+      wait_idle();
+      for (int k = 0; k < 12; k++) begin
+        first = push_node(k % 2, tags[k], nodes[k]);
+        loads[k] = push_ray(tags[k], new_rays[k], 0, first, 1);
+        nodes_after[k] = push_node(1 - k % 2, tags[k], nodes[k], 0, loads[k], 1);
+      end
+      wait_idle();
+
+      // Two loads of one slot in a row, the node behind them sees the second
+      for (int k = 0; k < 6; k++) begin
+        if (!beat_case(old_rays[k], new_rays[k], nodes[k]))
+          fail($sformatf("no ray pair found whose every beat shows for tag %s", tag_name(tags[k])));
+        void'(push_ray(tags[k], old_rays[k]));
+        void'(push_ray(tags[k], new_rays[k]));
+        void'(push_node(k % 2, tags[k], nodes[k], 0, next_id - 1, 1));
+      end
+      wait_idle();
+    end
+
     // Random same-tag pairs on both ports
     gen_tags.delete();
     gen_tags.push_back(make_tag(2, 0));
@@ -910,6 +987,42 @@ module obt_bench
     gen_mode = GenOff;
     wait_idle();
 
+    // Each tile in turn holds a node in every slot and three more wait for each, results held off
+    for (int tile = 0; tile < TILES; tile++) begin
+      logic [6:0]   tag;
+      logic [575:0] node [6];
+      result_t      previous;
+      int           taken_before;
+      res_ready_mode = 1;
+      for (int slot = 0; slot < 6; slot++) begin
+        tag = make_tag(tile, slot);
+        node[slot] = make_node(ray_table[tag], 1'b0);
+        void'(push_node(slot % 2, tag, node[slot]));
+      end
+      for (int round = 0; round < 3; round++)
+        for (int slot = 0; slot < 6; slot++) begin
+          tag = make_tag(tile, slot);
+          previous = model(node[slot], ray_table[tag], cfg_closed, cfg_sort, cfg_miss);
+          node[slot] = fresh_node(tag, previous);
+          void'(push_node(slot % 2, tag, node[slot]));
+        end
+      tick(150);
+      if ((tile < 8 ? res0_valid : res1_valid) !== 1'b1)
+        fail($sformatf("no result waiting for tile %0d after 150 cycles held", tile));
+      if (outstanding < 6)
+        fail($sformatf("only %0d nodes outstanding on tile %0d while held, 6 slots were sent", outstanding,
+                       tile));
+      taken_before = results_checked;
+      res_ready_mode = 0;
+      tick(3);
+      if (results_checked == taken_before)
+        fail($sformatf("no result of tile %0d taken in the first cycles after the release", tile));
+      wait_idle();
+      if (results_checked - taken_before != 24)
+        fail($sformatf("tile %0d returned %0d results after the release, 24 were sent", tile,
+                       results_checked - taken_before));
+    end
+
     // Open-loop flood until the queues fill and both node ports close
     gen_node_percent = 100;
     gen_reserved_percent = 5;
@@ -933,6 +1046,7 @@ module obt_bench
     logic [575:0] node;
     int           packet;
     int           first;
+    int           held [3];
     int           worst_busy;
 
     all_tags();
@@ -993,6 +1107,61 @@ module obt_bench
     wait_idle();
     first = push_node(1, tag, node);
     literal[first] = {8'h03, 24'o76543201, 32'h4080_0000};
+    wait_idle();
+
+    // Reserved nodes on both ports in the packet's cycle and one cycle before it, block idle
+    for (int lead = 0; lead < 2; lead++) begin
+      held[0] = push_node(0, make_tag(3, 6), {18{rand32()}}, cycle + 2);
+      held[1] = push_node(1, make_tag(TILES, 2), {18{rand32()}}, cycle + 2);
+      packet = push_config(fp32(lead ? 6.0 : 7.0), 1'b1, 1'b1, cycle + 2 + lead);
+      literal[held[0]] = {8'h00, Identity, lead ? fp32(7.0) : PlusInf};
+      literal[held[1]] = {8'h00, Identity, lead ? fp32(7.0) : PlusInf};
+      wait_idle();
+      check_gap("reserved nodes with the packet", held[0], packet, lead);
+      check_gap("reserved nodes with the packet", held[1], packet, lead);
+    end
+    void'(push_config(PlusInf, 1'b1, 1'b1));
+    wait_idle();
+
+    // Reserved nodes held in the responders while a packet changes the miss distance
+    node = axis_node(axis_child(1, 0), axis_child(1, 0));   // misses every child
+    first = push_node(0, tag, node);
+    literal[first] = {8'h00, Identity, PlusInf};
+    wait_idle();
+    res_ready_mode = 1;
+    tick(2);
+    held[0] = push_node(0, make_tag(2, 6), {18{rand32()}});
+    held[1] = push_node(1, make_tag(TILES + 1, 3), {18{rand32()}});
+    held[2] = push_node(0, make_tag(7, 7), {18{rand32()}});
+    // Eleven results per group are more than the merge and output registers hold, so some stay in the
+    // responders. With only two, both had left them and the packet was rightly applied at once.
+    for (int k = 0; k < 8; k++) begin
+      void'(push_node(0, make_tag(k, 6 + k % 2), {18{rand32()}}));
+      void'(push_node(1, make_tag(TILES + k % 4, k % 6), {18{rand32()}}));
+    end
+    tick(30);
+    packet = push_config(fp32(-2.5), 1'b1, 1'b1);
+    wait_accepted(packet);
+    for (int k = 0; k < 3; k++) begin
+      literal[held[k]] = {8'h00, Identity, PlusInf};
+      if (!accept_cycle_of.exists(held[k]) || accept_cycle_of[held[k]] > accept_cycle_of[packet])
+        fail($sformatf("held node %0d not accepted before the packet", held[k]));
+    end
+    first = push_node(0, make_tag(5, 7), {18{rand32()}});
+    literal[first] = {8'h00, Identity, fp32(-2.5)};
+    first = push_node(1, make_tag(TILES - 1, 7), {18{rand32()}});
+    literal[first] = {8'h00, Identity, fp32(-2.5)};
+    for (int k = 0; k < 80; k++) begin
+      tick();
+      if (node0_ready !== 1'b0 || node1_ready !== 1'b0)
+        fail("node port open while the packet waits behind held reserved results");
+    end
+    tick(80);
+    if (res0_valid !== 1'b1 || res1_valid !== 1'b1)
+      fail("reserved results not waiting at both result ports while held");
+    res_ready_mode = 0;
+    wait_idle();
+    void'(push_config(PlusInf, 1'b1, 1'b1));
     wait_idle();
     finish_run();
   endtask
@@ -1267,7 +1436,7 @@ module obt_bench
     $display("%s: %0d node tests", path, count);
   endtask
 
-  // Vectors go through grouped by configuration, each behind its own ray load.
+  // Vectors go through grouped by configuration, each behind its own ray load, over the tags in gen_tags.
   task automatic send_vectors();
     logic [33:0] group;
     logic [33:0] key;
@@ -1275,7 +1444,6 @@ module obt_bench
     int          load;
     int          slot_index;
     bit          sent [];
-    all_tags();
     sent = new[vector_node.size()];
     last_node = -1;
     slot_index = 0;
@@ -1305,7 +1473,33 @@ module obt_bench
     void'($value$plusargs("vectors=%d", limit));
     read_known("tests/cases/known_answer.txt");
     read_vectors("tests/cases/model_vectors.hex", limit);
+    all_tags();
     send_vectors();
+    finish_run();
+  endtask
+
+  // Every tile tests every edge vector, because a fault in one tile's datapath shows only in its own
+  // answers. Vector v goes to slot v % 6 of each tile in turn.
+  task automatic run_edges();
+    logic [6:0] tag;
+    int         load;
+    int         node;
+    read_vectors("tests/cases/edge_vectors.hex", 4000);
+    cycle_limit = cycle_limit + 10 * TILES * vector_node.size();   // a ray load takes about 8 cycles
+    for (int v = 0; v < vector_node.size(); v++) begin
+      if (v == 0 || vector_config[v] != vector_config[v - 1]) begin
+        wait_idle();
+        void'(push_config(vector_config[v][31:0], vector_config[v][32], vector_config[v][33]));
+        wait_idle();
+      end
+      for (int tile = 0; tile < TILES; tile++) begin
+        tag = make_tag(tile, v % 6);
+        load = push_ray(tag, vector_ray[v]);
+        node = push_node(tile % 2, tag, vector_node[v], 0, load, 1);
+        literal[node] = vector_answer[v];
+        label[node] = $sformatf("%s on tile %0d", vector_label[v], tile);
+      end
+    end
     finish_run();
   endtask
 
@@ -1404,6 +1598,7 @@ module obt_bench
       "reserved":     run_reserved();
       "back_to_back": run_back_to_back();
       "known":        run_known();
+      "edges":        run_edges();
       "reset":        run_reset();
       "random":       run_random();
       default: begin

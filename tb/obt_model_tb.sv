@@ -3,6 +3,7 @@ module obt_model_tb;
   import obt_model_pkg::*;
 
   string vector_file;
+  string edge_file;
   string fp32_file;
   string known_file;
 
@@ -220,6 +221,9 @@ module obt_model_tb;
     if (!$value$plusargs("vectors=%s", vector_file)) begin
       vector_file = "tests/cases/model_vectors.hex";
     end
+    if (!$value$plusargs("edges=%s", edge_file)) begin
+      edge_file = "tests/cases/edge_vectors.hex";
+    end
     if (!$value$plusargs("fp32=%s", fp32_file)) begin
       fp32_file = "tests/cases/fp32_sub_vectors.hex";
     end
@@ -233,6 +237,7 @@ module obt_model_tb;
     check_known(known_file);
     check_fp32(fp32_file);
     check_vectors(vector_file);
+    check_vectors(edge_file);
 
     $display("checked %0d, failed %0d, unreadable %0d", checked, failed, unreadable);
     if (failed == 0 && unreadable == 0) begin

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench/verilator
+out=${BENCH_OUT:-build/bench/verilator}
 period_ns=0.889
 runs=(
   "+test=workload"
@@ -15,6 +15,7 @@ runs=(
   "+test=pairing"
   "+test=back_to_back"
   "+test=known"
+  "+test=edges"
   "+test=reset +seed=3"
   "+test=random +seed=7"
 )

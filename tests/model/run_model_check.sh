@@ -13,6 +13,7 @@ verilator --binary --timing -j 2 \
   { tail -n 20 "$build/verilator.log"; exit 1; }
 
 "$build/obj/Vobt_model_tb" +verilator+quiet +vectors="$vectors" \
+  +edges="$root/tests/cases/edge_vectors.hex" \
   +fp32="$root/tests/cases/fp32_sub_vectors.hex" \
   +known="$root/tests/cases/known_answer.txt" | tee "$build/bench.log"
 
