@@ -52,8 +52,9 @@ size:
 early-tile: tile-place
 	signoff run signoff/obt_tile.toml -j $(THREADS) --early build/flow_tile/obt_tile.place.def --out build/ci/tile_early
 
-early-top: top-inputs
-	signoff run signoff/obt_top.toml -j $(THREADS) --early build/flow_top/synth/obt_top.v --out build/ci/top_early
+# Run after top-floorplan-check, which places the top with its scan chains stitched.
+early-top:
+	signoff run signoff/obt_top.toml -j $(THREADS) --early build/flow_top/def/3_place.def --out build/ci/top_early
 
 floorplan-check: tile-checks
 

@@ -28,3 +28,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The scan ports carry no data in function mode, where scan_en holds every scan mux off and scan_out is a
+# false path; only their driver and load are stated for that mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
