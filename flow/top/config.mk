@@ -43,7 +43,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/tile/scan_swap.tcl
 
 # ROUTING
 # Signals stay on M2 to M7, and M8 and M9 carry only the supply.
