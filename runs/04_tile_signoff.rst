@@ -54,3 +54,11 @@ markers of the 12 rules that stock blocks also break are counted apart. The
 ``rtl`` check proves all but 336 of 24,352 points; those rest on random
 cycles. The hold of +5.2 ps at FF is thin against the 4 to 6 ps that flat
 timing can take from a hardened block.
+
+Final run
+---------
+
+With the checks armed by reset, the whole run at commit ``fcbd99c`` gives
+SIGNOFF PASS for ``obt_tile``: 26 checks passed and 8 were not applicable
+(``runs/signoff_obt_tile.txt``). Its figures are recorded in
+``runs/signoff.csv``. The run took 45 minutes on three cores.

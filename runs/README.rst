@@ -15,6 +15,9 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
 03    top, 16 tiles, one bus register   global route     -194      -2.3      -1.9   28,295      n/a    n/a
 03    top, 12 tiles, group copies free  global route     -494      n/a       n/a    609,357     n/a    n/a
 03    top, 12 tiles, fenced copies      global route     -26.8     -0.06     +16.1  147,776     n/a    196,900 die
+04    tile, routed, final sign-off      GDS, sign-off    +13.8     0         +5.2   0           0      9,547 die
+05    top, closed arms, 88 um spine     placement        -33.0     n/a       +26.6  2           n/a    n/a
+05    top, clock tree and global route  global route     -95.5     -0.77     +10.3  924         n/a    n/a
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
