@@ -98,10 +98,16 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Twelve tiles sustain 1.5 node tests per cycle.
 [[goal]]
 figure = "bench_node_tests_per_kcycle"
-min = 1990
+min = 1490
 
 [[goal]]
 figure = "bench_latency_cycles"
 max = 38
+
+# Outline of twelve tiles at 60% starting utilization, 10 um channels and the spine.
+[[goal]]
+figure = "die_area_um2"
+max = 214000
