@@ -111,12 +111,16 @@ result port held off (ready low)                nothing is lost; the block stops
                                                 nodes once its queues are full
 =============================================== ===============================================
 
-A configuration packet accepted at a clock edge drops both node ready
-outputs from the next cycle, so no node can be accepted in the cycle after
-it. A node accepted at the same edge as the packet counts first. The packet
-is applied once every older node has left the tiles and the responders, and
-the node ports then reopen. With the block idle the packet is applied at the
-next edge and the node readies are low for exactly one cycle.
+A configuration packet accepted at edge A lowers both node ready outputs from
+the cycle after A, and a node accepted at edge A counts first. The packet is
+applied once every older node has left the tiles and the responders. The
+node readies and ``ray_ready`` are sampled high again from the edge after the
+one that applies it.
+
+With the block idle, the packet is applied at edge A+2. ``node0_ready`` and
+``node1_ready`` are sampled low at edges A+1 and A+2, two cycles, and a node
+held valid on either port is accepted at edge A+3 under the new
+configuration. ``ray_ready`` is low at the same two edges.
 
 A ray load waits until every older node of its slot has been tested, then
 takes four cycles on the internal ray bus. Younger nodes of that slot wait

@@ -36,10 +36,10 @@ latency            every tile from both ports, 33 cycles
 ordering           R1, R2, the node and ray-load deadlock (S1), a load followed
                    at once by a node that reads every beat
 backpressure       results held off 500 cycles, a tile with all six slots full
-config             packets mid-workload, S3, sort disabled (S5), reserved nodes
-                   held in the responders across a miss-distance change, and a
-                   packet behind one to eight reserved results of each group
-                   with the result ports held
+config             packets mid-workload, S3, the timing of an idle packet, sort
+                   disabled (S5), reserved nodes held in the responders across
+                   a miss-distance change, and a packet behind one to eight
+                   reserved results of each group with the result ports held
 reserved           reserved slots and missing tiles, reserved ray loads
 pairing            random port pairing, 1,500 per kilocycle (information)
 back_to_back       R7 and R9
@@ -96,6 +96,15 @@ earlier case sent eleven results per group, which left reserved nodes in the
 skids, and those alone held the packet. The new case steps the depth from one
 to eight. At five and six results the last answers wait in the responder with
 both skids empty, and the mutant returns the new miss distance for them.
+
+The config run also checks an idle packet at the ports. With the packet
+taken at edge A, both node readies and ``ray_ready`` must be low at edges A+1
+and A+2 and high at A+3, and a node held valid on each port must be taken at
+A+3 with the answer of the new configuration. The bad input
+``tests/cases/config_apply_next_edge.patch`` applies an idle packet one edge
+early, which leaves the node readies low for one cycle. Given to
+``tests/run_mutants.sh``, it passed the config run before this check was
+added and fails it since.
 
 The result-queue and RD32 mutants of older draws are caught by the runs as
 they stand. A tile with every slot full and three more nodes waiting for each

@@ -138,6 +138,8 @@ module obt_bench
   int          load_accept_cycle;       // last ray load with a valid tag, -1 when none since reset
   int          config_apply_max;
   int          config_bound;
+  bit          ready_log_on;
+  logic [2:0]  ready_log [int];         // {node0_ready, node1_ready, ray_ready} by edge
 
   gen_mode_t   gen_mode;
   logic [6:0]  gen_tags [$];
@@ -577,6 +579,9 @@ module obt_bench
         fail($sformatf("ray_ready high %0d cycles after the load of cycle %0d, before the tile can have confirmed it (at least %0d)",
                        cycle - load_accept_cycle, load_accept_cycle, LoadTurnaround));
 
+      if (ready_log_on)
+        ready_log[cycle] = {node0_ready, node1_ready, ray_ready};
+
       // Transfers, node0 before node1 before the ray port
       if (node_busy[0] && node0_ready === 1'b1) begin
         accept_node(0, node_current[0]);
@@ -742,6 +747,35 @@ module obt_bench
       fail($sformatf("%s: accepted %0d cycles apart, the case needs %0d (cycles %0d and %0d)", what,
                      accept_cycle_of[second_id] - accept_cycle_of[first_id], gap,
                      accept_cycle_of[first_id], accept_cycle_of[second_id]));
+  endtask
+
+  // The bench cannot see the configuration registers, so it reads the apply edge of an idle packet from the
+  // ports. The ready flops rise at the edge that applies the packet and empties the west register, so a packet
+  // taken at edge A and applied at A+2 shows every ready low at A+1 and A+2 and high at A+3.
+  task automatic check_idle_packet(int packet, int node0_id, int node1_id);
+    int taken;
+    if (!accept_cycle_of.exists(packet)) begin
+      fail("idle packet timing: packet not accepted");
+      return;
+    end
+    taken = accept_cycle_of[packet];
+    for (int k = 0; k <= 3; k++)
+      if (!ready_log.exists(taken + k)) begin
+        fail($sformatf("idle packet timing: readies not logged at edge A+%0d", k));
+        return;
+      end
+    if (ready_log[taken][2:1] !== 2'b11)
+      fail($sformatf("idle packet of edge %0d: node readies %b at its own edge, the block was not idle", taken,
+                     ready_log[taken][2:1]));
+    for (int k = 1; k <= 2; k++)
+      if (ready_log[taken + k] !== 3'b000)
+        fail($sformatf("idle packet of edge %0d: node0, node1 and ray readies %b at edge A+%0d, expected 000", taken,
+                       ready_log[taken + k], k));
+    if (ready_log[taken + 3] !== 3'b111)
+      fail($sformatf("idle packet of edge %0d: node0, node1 and ray readies %b at edge A+3, expected 111 (applied at A+2)",
+                     taken, ready_log[taken + 3]));
+    check_gap("idle packet, node held valid on node0", packet, node0_id, 3);
+    check_gap("idle packet, node held valid on node1", packet, node1_id, 3);
   endtask
 
   // Directed geometry: ray from the origin along -x, node rotation -I, so the node frame sees +x.
@@ -1098,14 +1132,22 @@ module obt_bench
     packet = push_config(fp32(77.0), 1'b0, 1'b1, cycle + 2);
     wait_idle();
     check_gap("node with the packet", first, packet, 0);
+
+    // Idle closed-to-open packet with a node held valid on each port from the edge after it
     void'(push_config(PlusInf, 1'b1, 1'b1));
     wait_idle();
+    ready_log.delete();
+    ready_log_on = 1'b1;
     packet = push_config(fp32(77.0), 1'b0, 1'b1);
-    first = push_node(1, tag, node, 0, packet, 1);
-    literal[first] = {8'h00, Identity, fp32(77.0)};
+    held[0] = push_node(0, tag, node, 0, packet, 1);
+    held[1] = push_node(1, tag, node, 0, packet, 1);
+    literal[held[0]] = {8'h00, Identity, fp32(77.0)};
+    literal[held[1]] = {8'h00, Identity, fp32(77.0)};
     wait_idle();
-    $display("node after the closed-to-open packet accepted %0d cycles after it",
-             accept_cycle_of[first] - accept_cycle_of[packet]);
+    ready_log_on = 1'b0;
+    check_idle_packet(packet, held[0], held[1]);
+    $display("idle packet taken at edge %0d, held nodes taken %0d and %0d edges later", accept_cycle_of[packet],
+             accept_cycle_of[held[0]] - accept_cycle_of[packet], accept_cycle_of[held[1]] - accept_cycle_of[packet]);
 
     // Sort disabled, hits at 9 and 4
     void'(push_config(PlusInf, 1'b1, 1'b0));
@@ -1598,6 +1640,7 @@ module obt_bench
     config_apply_max = 0;
     config_bound = 0;
     config_accept_cycle = 0;
+    ready_log_on = 1'b0;
     gen_mode = GenOff;
     gen_node_percent = 0;
     gen_reserved_percent = 0;
