@@ -6,7 +6,7 @@ an FP32 origin, a rotation of nine signed 8-bit entries scaled by 2^-7, three
 power-of-two axis scales and eight child boxes given as 8-bit grid offsets in
 the node frame. The block returns which children the ray hits, the hit
 children sorted by entry distance, and the nearest entry distance. It is built
-as ``TILES`` identical hardened tiles (``obt_tile``, 16 by default) under one
+as ``TILES`` identical hardened tiles (``obt_tile``, 12 by default) under one
 top level (``obt_top``) in ASAP7, clocked at 1.125 GHz (889 ps).
 
 The ports, handshakes and ordering rules are in the interface note
@@ -210,7 +210,8 @@ before it, so a tile finishes one node every 8 cycles.
 =================  ======  ===============================================
 stage              cycles  work
 =================  ======  ===============================================
-take               1       start queue entry registered beside the buffer
+take               0       start queue entry registered beside the buffer,
+                           at the edge that writes the node buffer
 intake             1       entry select, node buffer and ray slot read
 front end          11      subtract, rotate, reciprocal (below)
 slab, child 0      4       planes, numerators, products, interval, hit
@@ -219,6 +220,10 @@ sort and result    2       insertion of child 7, sorter result
 result register    1       the tile's own output register
 total              26      node buffer write to ``res_valid`` at the pin
 =================  ======  ===============================================
+
+The cycles are counted from the edge that writes the node buffer, which the
+top's table counts as its node bus step. The take register is written at that
+same edge, so it adds no cycle. The tile unit bench checks the 26 cycles.
 
 The front end shares one FP32 subtractor and one pipelined rotation row unit
 across the three axes, because a tile needs a new front end only every 8
@@ -252,6 +257,11 @@ merge levels                                      3
 output stage                                      1
 total                                             33
 ================================================  ======
+
+The steps are the register edges of a node accepted at edge N, from the skid
+entry written at N to the output stage loaded at N+32. The consumer first
+samples the result at edge N+33, so the latency is 33 cycles, the figure of
+the bench's latency run.
 
 The limit is 38 cycles. A ray's loop of latency plus the 12-cycle traversal
 step (45 cycles) must stay within a tile's work for its six rays (48 cycles),
@@ -376,3 +386,16 @@ location after global placement. The tile has two chains. At the top, chains
 2k and 2k+1 will run through a share of the top's flops and then tile k's two
 chains. At twelve tiles chains 24 to 31 run through top flops alone. The top
 chains are not stitched yet.
+
+Differences from the requirements
+---------------------------------
+
+* ``TILES`` is 12, where the requirements plan sixteen tiles. The first
+  synthesis put twelve tiles nearest the planned block size (see Size and
+  tile count), and the block sustains 1.5 node tests per cycle.
+* The notch is about a fifth of the bounding box (204 x 194 um of
+  446 x 475 um), where the requirements ask for about a quarter. Twelve tiles
+  fill the two arms, and a quarter would need a five-column south arm and
+  about 25% more die. We keep the compact outline, and the die-area goal
+  (at most 214,000 um2) holds it there. The top sign-off measures a box of
+  212,080 um2.
