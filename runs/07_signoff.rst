@@ -2,12 +2,11 @@ Whole sign-off of both levels
 =============================
 
 ``make signoff`` ran once from a clean clone at commit ``aba24ca``, with
-``build/`` an empty folder and ``../shared`` beside the clone. It rebuilt the
-tile from its RTL to GDS and views, signed it off, rebuilt the top to GDS and
-views, and ran the own checks. Its summary is ``runs/signoff_all_summary.txt``.
-Before the top's sign-off step, the clone was moved on to ``9a98a33``, which
-adds the pending list and pictures and changes no flow, RTL, bench or
-constraint file.
+``build/`` an empty folder. It rebuilt the tile from its RTL to GDS and views,
+signed it off, rebuilt the top to GDS and views, and ran the own checks. Its
+summary is ``runs/signoff_all_summary.txt``. Before the top's sign-off step,
+the clone was moved on to ``9a98a33``, which adds the pending list and
+pictures and changes no flow, RTL, bench or constraint file.
 
 The clone's final DEF of both levels and the top's netlist are the same,
 byte for byte, as those of the working tree's own build (DEF headers aside),
@@ -30,8 +29,10 @@ top sign-off     error      the clone's ``build/signoff/obt_top`` held files of 
 kept mutants     pass       4 patches caught, the survivor case reported
 top floorplan    pass       outline, notch, orientation, channels, pins, layers
 scan flush       pass       tile 2 of 2 chains, top 32 of 32, broken copies caught
-flat timing      fail       needs the top's sign-off figures, not yet written; run on the
-                            layout flow's SPEF of the top instead (below)
+flat timing      fail       needs the top's sign-off figures, which the clone had not
+                            written. Run again in the working tree once the top's sign-off
+                            ended, with that sign-off's extracted SPEF of the top at each
+                            corner (below)
 tile end-fed IR  FAIL       1.97% against 1% (R10)
 IR drop sum      fail       run again by hand once the top's IR existed (below)
 SLVT share       pass       tile 23.6%, top 8.5%, block 22.5% of cells
@@ -49,10 +50,17 @@ mode   corner  setup ps       hold ps       hold TNS ns
 func   SS      +2.8           +20.3         0
 func   TT      +144.5         +14.8         0
 func   FF      +195.0         +9.4          0
-shift  SS      +2,484         -46.4         -0.288
-shift  TT      +2,622         -33.9         -0.196
-shift  FF      +2,697         -30.5         -0.174
+shift  SS      +1,978.5       -46.4         -0.288
+shift  TT      +2,254.5       -33.9         -0.196
+shift  FF      +2,397.8       -30.5         -0.174
 =====  ======  =============  ============  ============
+
+Setup is the sign-off's setup slack figure, the worst of register and output
+paths. The shift figures at SS and FF are those of the sign-off column in
+``runs/flat_timing_obt_top.rst``, and TT is the same run's figure. In shift
+the worst setup paths end at ``scan_out`` (``g_tile[6]`` ``scan_out[1]`` to
+``scan_out[13]``). The worst shift paths between registers have +2,484,
++2,622 and +2,697 ps.
 
 Passed: lock, size, structure, placement, design, equiv, crossings, rtl,
 parasitics, corners, lvs, coverage, grid, power, macros, bench, routing,
@@ -126,9 +134,16 @@ tile      position   top VDD mV  sum VDD mV  sum %
 10        interior   18.9        32.7        4.67
 ========  =========  ==========  ==========  ========
 
-Every tile is over the 3% rail limit, and the tile alone is over its 1%
-share. A corner tile drops 1.11 times an interior one on VDD and 1.42 times on
-VSS, so the side feed of R10 is gone, but the grid above the tiles is too thin.
+The table shows VDD for four of the twelve tiles. Over all twelve tiles and
+both nets the sums run from 3.29% (tile 4, VSS) to 5.74% (tile 0, VDD), and
+on VDD alone from 3.42% (tile 7) to 5.74%. Every tile is over the 3% rail
+limit, and the tile alone is over its 1% share.
+
+The check compares the worst corner tile with the worst interior tile. On
+VDD, corner tile 0 drops 1.11 times as much as interior tile 3, and that ratio
+holds for this pair only. The other corner tiles, 6 and 9, drop less on VDD
+than tile 3. On VSS the pair is tile 6 against tile 3, at 1.42 times. No tile
+comes near the fourfold drop of R10, but the grid above the tiles is too thin.
 
 Not run or not finished
 -----------------------
