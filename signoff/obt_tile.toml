@@ -39,19 +39,3 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.56]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
