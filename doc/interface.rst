@@ -38,7 +38,7 @@ port            dir   width meaning
 ``res1_*``      ...   ...   as ``res0_*``, tiles 8 and up
 ``scan_en``     in    1     scan shift enable (0 in function mode)
 ``scan_in``     in    32    scan chain inputs
-``scan_out``    out   32    scan chain outputs
+``scan_out``    out   32    scan chain outputs, sampled only in shift
 =============== ===== ===== ==================================================
 
 The ray tag names the tile that owns the ray and one of its six ray slots.
@@ -169,3 +169,18 @@ state after reset               no node in flight, every ray slot unknown,
 The reset reaches the tiles through two register stages, so the ready
 outputs stay low for two cycles after R, until every tile is out of reset.
 No result of a node accepted before the reset appears after it.
+
+Scan
+----
+
+``scan_en`` is low in function mode and high in scan shift, where ``clk``
+runs at 5 ns. The chains are stitched in the layout, two through each tile
+and 32 at the top, so in the RTL ``scan_in`` is not read and ``scan_out`` is
+held at 0.
+
+In the layout, each ``scan_out`` bit is driven by the last flop of its chain.
+With ``scan_en`` low that flop captures function data, so the bit changes in
+function mode and carries nothing that a receiver can use. A receiver
+samples ``scan_out`` only while ``scan_en`` is high, where the port budget of
+2.0 ns applies. The top's constraints therefore leave ``scan_out`` untimed in
+function mode.

@@ -161,6 +161,9 @@ SLVT share               share of cells and area per level and over the block   
 kept mutants             the patches of earlier survivors against the runs      a mutant that changes no
 (``mutants-check``)      they name                                              output
 four-state runs          no valid or ready output unknown after reset           (in the bench)
+scan output in function  ``scan_out`` holds its value with ``scan_en`` low, on  ``scan_out[24]`` driven by
+mode (``tiles16``)       the RTL in the five 16-tile runs                       a node-bus flop
+                                                                                (``scan_out_func.patch``)
 =======================  =====================================================  =========================
 
 The constraints set no clock-path slew limit (``set_max_transition

@@ -72,4 +72,19 @@ module obt_tb_tiles16;
     .TILES (16)
   ) bench (.*);
 
+  // SCAN OUTPUT IN FUNCTION MODE
+  // The RTL drives no function data onto scan_out, so with scan_en low the port must hold its value. The
+  // check runs on the RTL alone, because in the stitched netlist each bit follows the last flop of its chain.
+  logic [31:0] scan_out_seen;
+  bit          scan_out_started = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_en === 1'b0) begin
+      if (scan_out_started && scan_out !== scan_out_seen)
+        bench.fail($sformatf("scan_out changed from %h to %h with scan_en low", scan_out_seen, scan_out));
+      scan_out_seen = scan_out;
+      scan_out_started = 1'b1;
+    end
+  end
+
 endmodule

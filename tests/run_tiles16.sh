@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=${TILES16_OUT:-build/bench/tiles16}
+rtl=${TILES16_RTL:-rtl}
 runs=(
   "+test=latency"
   "+test=reserved"
@@ -16,8 +17,8 @@ runs=(
 mkdir -p "$out"
 {
   echo tb/models/ICGx1_ASAP7_75t_L.v
-  echo rtl/obt_pkg.sv
-  ls rtl/*.sv | grep -v '^rtl/obt_pkg.sv$'
+  echo "$rtl/obt_pkg.sv"
+  ls "$rtl"/*.sv | grep -v "^$rtl/obt_pkg.sv\$"
   echo tb/obt_model_pkg.sv
   echo tb/obt_bench_pkg.sv
   echo tb/obt_bench.sv
