@@ -134,3 +134,51 @@ tiles' result and ray pins moved to the side edges, where the vertical
 channels can take them. That plan also takes the far tiles' result wires off
 the near tiles' M7, which the top's router now keeps off by a routing margin
 (``flow/top/tile_routing.tcl``). Both need the tile laid out again.
+
+Review of the first full pass
+-----------------------------
+
+A third review was given the requirements, the specification, the interface
+note, this table and the first sign-off records, and worked cases through the
+design as landed. Its cases C1, C2 and C4 (the bus slew, the side pins of a
+new tile pin plan and the ``scan_in`` delay cells) belong to the layout
+remedies and stay open with the pending items. C3 and C5 are closed as
+follows.
+
+===== ======== ========================================== ========================================== ==========================================
+#     severity failing case                               fix                                        test or run
+===== ======== ========================================== ========================================== ==========================================
+C3    minor    An idle configuration packet accepted at   The interface note gives the RTL's timing: ``config``: an idle closed-to-open packet
+               edge A is applied at A+2 and holds the     applied at A+2, both node readies and      with a node held on each port, readies
+               node readies low for two cycles, where the ``ray_ready`` low at A+1 and A+2, a node   checked at A to A+3 and both nodes at A+3.
+               interface note said it is applied at the   held valid taken at A+3 under the new      The bad input
+               next edge with the readies low for one.    configuration. The RTL is unchanged.       ``config_apply_next_edge.patch`` passed
+                                                                                                     the run before the check and fails it now.
+C5    minor    The tile latency rows add to 27 where the  The take register is written at the node   ``latency`` reads 33 and the tile unit
+               total says 26. The specification gives 16  buffer's edge and counts 0, and both       bench 26, the tables' totals. The record's
+               tiles by default and does not list the     latency tables say which edges they count. figures checked against the sign-off
+               notch of about a fifth of the box against  ``TILES`` is 12, and the notch is listed   column of the flat-timing record and the
+               about a quarter. Figures of the sign-off   as a difference: a quarter needs a         ``ir-check`` output (3.29 to 5.74% over
+               record differ from the flat-timing record  five-column south arm and about 25% more   twelve tiles and both nets).
+               and the IR check.                          die, so the compact outline stays under
+                                                          the die-area goal. The record's shift
+                                                          setup is the sign-off's figure, the IR
+                                                          ratio names its pair and the full range,
+                                                          and flat timing names the sign-off's SPEF.
+===== ======== ========================================== ========================================== ==========================================
+
+Two more corrections were closed in the same pass.
+
+* The tile's sign-off configuration stated its func and shift port budgets
+  twice. The copy is removed, and ``signoff validate signoff/obt_tile.toml``
+  reads the file as valid.
+* The top's false path to ``scan_out`` in func had a one-line reason. In the
+  stitched layout each ``scan_out`` bit is the last flop of its chain and
+  changes in function mode, so the path is false only because a receiver
+  samples ``scan_out`` in shift alone (*Parinacota-OBT interface*, section
+  Scan), where it is timed against its 2.0 ns budget. A 400 ps budget in func
+  would miss by 113 to 533 ps, going by the shift slack of the same paths.
+  The 16-tile bench asserts that the RTL holds ``scan_out`` with ``scan_en``
+  low, and all five of its runs fail on the bad input
+  ``scan_out_func.patch``. The tile's constraints budget ``scan_out`` in func
+  and carry no such exception.
