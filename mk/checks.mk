@@ -57,3 +57,23 @@ vt-check-broken: | $(CHECK_BUILD)
 	grep '^FAIL block: SLVT 29.84%' $(CHECK_BUILD)/vt_share_over.txt
 	! python3 scripts/vt_share.py --def $(VT_CASES)/unknown_cell.def > $(CHECK_BUILD)/vt_share_unknown.txt
 	grep '^FAIL obt_top: 1 unknown cells' $(CHECK_BUILD)/vt_share_unknown.txt
+
+# BLOCK ABSTRACT AGAINST THE FLOORPLAN
+CHECK_TOP_LEF ?= build/flow_top/views/obt_top.lef
+LEF_CASES := tests/cases/lef
+BLOCK_LEF := python3 scripts/check_block_lef.py
+CASE_LEF = $(BLOCK_LEF) --tile-lef $(LEF_CASES)/obt_tile_size.lef --lef $(LEF_CASES)/$(1).lef > $(CHECK_BUILD)/block_lef_$(1).txt
+
+.PHONY: lef-check lef-check-broken
+
+lef-check: | $(CHECK_BUILD)
+	set -o pipefail; $(BLOCK_LEF) --lef $(CHECK_TOP_LEF) --tile-lef $(CHECK_TILE_LEF) | tee $(CHECK_BUILD)/block_lef.txt
+
+# The small abstract must pass, and its copy with node1_data[1] and [2] swapped must fail on that row alone.
+lef-check-broken: | $(CHECK_BUILD)
+	$(call CASE_LEF,obt_top_small)
+	! $(call CASE_LEF,obt_top_swapped)
+	grep '^FAIL node1 bit order .*node1_data\[2\] before node1_data\[1\]' $(CHECK_BUILD)/block_lef_obt_top_swapped.txt
+	test "$$(grep -c '^FAIL' $(CHECK_BUILD)/block_lef_obt_top_swapped.txt)" = 1
+	! $(BLOCK_LEF) --tile-lef $(LEF_CASES)/obt_tile_size.lef --lef $(LEF_CASES)/obt_tile_size.lef > $(CHECK_BUILD)/block_lef_no_macro.txt
+	grep '^FAIL input: no MACRO obt_top' $(CHECK_BUILD)/block_lef_no_macro.txt
