@@ -64,7 +64,7 @@ LEF_CASES := tests/cases/lef
 BLOCK_LEF := python3 scripts/check_block_lef.py
 CASE_LEF = $(BLOCK_LEF) --tile-lef $(LEF_CASES)/obt_tile_size.lef --lef $(LEF_CASES)/$(1).lef > $(CHECK_BUILD)/block_lef_$(1).txt
 
-.PHONY: lef-check lef-check-broken
+.PHONY: lef-check lef-check-broken view-check-broken
 
 lef-check: | $(CHECK_BUILD)
 	set -o pipefail; $(BLOCK_LEF) --lef $(CHECK_TOP_LEF) --tile-lef $(CHECK_TILE_LEF) | tee $(CHECK_BUILD)/block_lef.txt
@@ -77,3 +77,10 @@ lef-check-broken: | $(CHECK_BUILD)
 	test "$$(grep -c '^FAIL' $(CHECK_BUILD)/block_lef_obt_top_swapped.txt)" = 1
 	! $(BLOCK_LEF) --tile-lef $(LEF_CASES)/obt_tile_size.lef --lef $(LEF_CASES)/obt_tile_size.lef > $(CHECK_BUILD)/block_lef_no_macro.txt
 	grep '^FAIL input: no MACRO obt_top' $(CHECK_BUILD)/block_lef_no_macro.txt
+
+# VIEW AGAINST FLAT TIMING
+# A cut session table of make view-check must stop the comparison.
+view-check-broken: | $(CHECK_BUILD)
+	! python3 scripts/view_check.py --flat tests/cases/view_flat_bad --liberty SS=build/flow_top/views/obt_top_SS.lib \
+		> $(CHECK_BUILD)/view_check_cut.txt
+	grep '^FAIL input: .*view_flat_bad/func_SS.tsv:7: unparsed line' $(CHECK_BUILD)/view_check_cut.txt
