@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/view_check.mk
 include mk/checks.mk
 
 .PHONY: ci model-check unit bench tiles16 fourstate mutants-check function-tile function-top early-tile early-top \
