@@ -1,0 +1,266 @@
+Parinacota-OBT integration
+==========================
+
+``obt_top`` is an L-shaped hard macro in ASAP7 that tests BVH nodes against
+rays at 1.125 GHz (889 ps). It holds twelve hardened tiles around a spine of
+top logic, and it leaves a notch at its northeast corner for the chip's
+node cache, which feeds both node ports from that notch. The ports'
+behaviour is defined in the interface note (*Parinacota-OBT interface*).
+
+``make handoff`` writes the GDS, abstract, Liberty views (SS, TT, FF),
+netlist, SPEF and constraints of both levels. The figures below name the
+run record that they come from. Runs 07 and 09 describe the same layout.
+
+Outline
+-------
+
+The block's origin is its lower left corner. The die is the L with the
+corners (0, 0), (446.04, 0), (446.04, 281.61), (242.028, 281.61),
+(242.028, 475.47) and (0, 475.47) um.
+
+=====================  ===============================================
+region                 size
+=====================  ===============================================
+bounding box           446.04 x 475.47 um (212,079 um2)
+block (the L)          172,529 um2
+notch (cache's room)   (242.028, 281.61) to (446.04, 475.47),
+                       204.012 x 193.86 um (39,550 um2)
+=====================  ===============================================
+
+The block has no cells, wires or pins in the notch. Its pins on the notch
+edges end 0.1 um inside the die. The block's signals use M1 to M7, and M8
+and M9 carry its supply.
+
+The abstract does not show the notch yet (run 09): it is the bounding box,
+with an obstruction over the whole box on every layer. The chip must cut
+the notch out of the abstract (an ``OVERLAP`` polygon of the L and the
+obstructions trimmed to it) before it places the cache there.
+
+Pins
+----
+
+Every bus runs in bit order away from the notch's inner corner, or
+northwards on the west edge. Pins are 0.4 um deep, on M4 (0.024 um wide),
+M5 (0.024 um) or M6 (0.032 um). Positions are pin centres along the edge,
+from the abstract of run 07's layout, checked against the pin plan in
+run 09.
+
+Notch west edge, x = 241.53 to 241.93 um, M4, northwards:
+
+==========================  ====================  =============
+ports                       y (um)                pitch
+==========================  ====================  =============
+``clk``                     282.108
+``node0_valid``             282.780
+``node0_ready``             283.116
+``node0_tag[0]`` to [6]     283.452 to 285.420    0.328 um
+``node0_data[0]`` to [575]  285.756 to 475.308    0.330 um
+==========================  ====================  =============
+
+Notch south edge, y = 281.11 to 281.51 um, M5, eastwards:
+
+==========================  ====================  =============
+ports                       x (um)                pitch
+==========================  ====================  =============
+``node1_valid``             243.180
+``node1_ready``             243.564
+``node1_tag[0]`` to [6]     243.900 to 245.964    0.344 um
+``node1_data[0]`` to [575]  246.348 to 445.884    0.347 um
+==========================  ====================  =============
+
+West edge, x = 0 to 0.4 um, M4 and M6 in turn, northwards within the spine
+(y = 193.6 to 281.61 um):
+
+================================================  ====================
+ports                                             y (um)
+================================================  ====================
+``ray_valid``, ``ray_ready``, ``ray_config``      194.172 to 194.556
+``ray_tag[0]`` to [6]                             194.768 to 195.856
+``ray_data[0]`` to [255]                          195.996 to 242.448
+``rst_n``, ``scan_en``                            242.604, 242.768
+``scan_in[0]`` to [31]                            242.988 to 248.592
+``scan_out[0]`` to [31]                           248.796 to 254.416
+``res0_valid``, ``res0_ready``                    254.604, 254.800
+``res0_tag``, ``res0_hit``, ``res0_order``,       254.988 to 267.708
+``res0_dist``, each from bit 0
+``res1_valid``, ``res1_ready``                    267.920, 268.092
+``res1_tag``, ``res1_hit``, ``res1_order``,       268.304 to 281.040
+``res1_dist``, each from bit 0
+================================================  ====================
+
+``res0_tag[6]`` and ``res1_tag[6]`` are constant (the result port's own
+tile group) and have no timing arc.
+
+Clock
+-----
+
+``clk`` is the only clock: 889 ps in function mode and 5 ns in scan shift,
+with 30 ps of setup and 8 ps of hold uncertainty and cell and net derates of
+0.95 (early) and 1.05 (late). Its tree reaches the tiles and the top's
+registers from the pin at the notch's inner corner. The views state the
+tree from the pin (run 09):
+
+=====  ===============  ===================  ========================
+view   clk slew         insertion, min-max   mean arrival of budgets
+=====  ===============  ===================  ========================
+SS     77 ps            356 to 449 ps        447.5 ps (about 417 ps)
+FF     37 ps            215 to 266 ps        258.6 ps (about 245 ps)
+=====  ===============  ===================  ========================
+
+The port budgets count from the mean clock arrival at the block's rising
+edge registers, through the register nearest that mean (``at_mean_arrival``
+in the constraints). The figures are the means of the top's sign-off
+(run 07), taken from the clock edge at the input of the driving cell that the constraints put
+before ``clk``. In brackets they are counted from the pin, without that
+cell's 31 and 14 ps (run 09).
+
+Port budgets
+------------
+
+An input budget is the latest arrival at the pin, after the mean clock
+arrival, that the block still meets, and its minimum of 0 asks the data to
+hold until that arrival. An output budget is the part of the cycle kept for
+the receiver: the output settles at least that long before the next mean
+arrival, and it does not change before the mean arrival of its own edge. The constraints drive every input with
+``BUFx4_ASAP7_75t_L`` and load the node ports with 5 fF and the others with
+10 fF.
+
+========================================================  ===  =========  =========  =========
+ports                                                     dir  func max   func min   shift
+========================================================  ===  =========  =========  =========
+``node*_valid``, ``node*_tag``, ``node*_data``            in   320 ps     0          2.0 ns
+``node*_ready``                                           out  320 ps     0          2.0 ns
+``ray_valid``, ``ray_config``, ``ray_tag``, ``ray_data``  in   445 ps     0          2.0 ns
+``ray_ready``                                             out  400 ps     0          2.0 ns
+``res0_ready``, ``res1_ready``                            in   445 ps     0          2.0 ns
+``res0_*``, ``res1_*`` outputs                            out  400 ps     0          2.0 ns
+``rst_n``                                                 in   445 ps     0          2.0 ns
+``scan_in``                                               in   held at 0  held at 0  2.0 ns
+``scan_out``                                              out  not timed  not timed  2.0 ns
+``scan_en``                                               in   held at 0  held at 0  held at 1
+========================================================  ===  =========  =========  =========
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide at a 40 um pitch, with
+``VDD`` centred on x = 30 + 40k um and ``VSS`` on x = 10 + 40k um. West of
+the notch they run the full height, east of it up to y = 280.61 um. A few
+shorter straps of each net lie over the channels between tiles. The supply
+is 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
+
+The block's IR analysis feeds each net from bumps at a 40 um pitch on its
+M9 straps, ``VDD`` at (30 + 40i, 30 + 40j) um and ``VSS`` at
+(10 + 40i, 10 + 40j) um, each bump as one point with no pad area. The chip
+should place its bumps on this grid or a denser one.
+
+The 3% rail limit covers the drop from the bumps to the cells. The block
+shares it out as 1% inside a tile and 2% in the top's grid (``ir-check`` and
+the top's sign-off limits), so it takes the whole limit and leaves no share
+to the chip's side of the bumps. The block is over its own shares today
+(run 07):
+
+======================================  =========  ==========================
+drop                                    limit      measured
+======================================  =========  ==========================
+top, bumps at 40 um                     2%         8.2% VDD, 8.7% VSS
+tile, fed at the top's via stacks       1%         1.97% VDD, 1.92% VSS
+tile and top together                   3%         3.7 to 5.7% (four tiles)
+======================================  =========  ==========================
+
+Reset and first access
+----------------------
+
+``rst_n`` is synchronous and active low, with a budget of 445 ps. It must
+be held low for at least 4 rising edges. It is registered at the west edge
+and reaches the tiles through a second register stage. With E the first
+edge that samples it low and R the first that samples it high again:
+
+* every ready and valid output is low from the cycle after E until R + 2
+* the first transfer on any port can happen at edge R + 3
+* every ray slot holds an unknown ray, so each slot is loaded on the ray
+  port before the first node that names it
+* the configuration is at its reset values (below), so no packet is needed
+  for the defaults
+
+Configuration packets
+---------------------
+
+A packet is a transfer on the ray port with ``ray_config`` high. Its tag is
+ignored. Both node ready outputs drop in the next cycle and stay low until
+every older node has left the block, and for exactly one cycle when the
+block is idle.
+
+=========  ==============================================  ============
+bits       field                                           reset value
+=========  ==============================================  ============
+31:0       miss distance, FP32, returned when no child     0x7F800000
+           is hit
+32         closed interval (1: entry equal to exit hits)   1
+33         sort enable (0: identity order)                 1
+255:34     ignored
+=========  ==============================================  ============
+
+Scan
+----
+
+``scan_en`` high selects the scan path of every flop and opens every clock
+gate. Shift is timed at a 5 ns clock. ``scan_en`` must be low in function
+mode. There are 32 chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Every flop passes its inverted output on, so a chain of odd length returns
+the pattern inverted.
+
+============  ==============================================  ===========
+chains        path                                            flops
+============  ==============================================  ===========
+2k, 2k + 1    64 top flops, then tile k's chain 0 or 1        4,110 and
+                                                              4,111
+24 to 30      one of eight groups of the other top flops         845
+31            one of eight groups of the other top flops         844
+============  ==============================================  ===========
+
+The chain structure is described in *Top level floorplan and placement*,
+section Scan. The scan flush of run 07 shifted all 32 chains.
+
+Timing views
+------------
+
+=====  ================  ==================  ===========================
+view   conditions        file                use
+=====  ================  ==================  ===========================
+SS     0.63 V, 100 C     ``obt_top_SS.lib``  setup
+TT     0.70 V, 25 C      ``obt_top_TT.lib``  typical figures
+FF     0.77 V, 0 C       ``obt_top_FF.lib``  hold
+=====  ================  ==================  ===========================
+
+Every view covers function mode only. Shift is timed from the netlists and
+SPEF of both levels, as the block's own flat timing does.
+
+The views' setup and hold arcs include the block's derates, and their clock
+to output arcs do not. A chip timer must put the same 0.95 and 1.05
+cell-delay derates on the block as on any cell, and no check derate on it.
+Timed that way, the sampled function ports agree with flat timing of the
+signed-off layout within 13.5 ps, and ``scan_out`` within 26.8 ps (run 09).
+The views were written from the layout flow's own parasitics, which causes
+those differences, some of them optimistic.
+
+Known limits and open items
+---------------------------
+
+The block is not signed off. Its open items (run 07, run 09):
+
+* The abstract lacks the notch, its supply pins include the cut ends of the
+  M1, M2, M6 and M8 wires at the die edge, and the M9 straps reach 9 nm past
+  the die at both ends.
+* The IR drop is over every share (Power).
+* The ``scan_in`` paths miss hold in shift by 46.4 ps at SS (9 endpoints,
+  sign-off) and 51.4 ps in flat timing. Until the block has its delay cells,
+  the chip must delay ``scan_in`` by at least that much at SS.
+* 14 inputs (``ray_valid``, ``ray_config``, ``ray_tag[5]``, ``ray_tag[6]``
+  and ten ``scan_in`` ports) meet logic with no buffer. Their pin
+  capacitance in the views includes that logic.
+* 2,018 internal pins exceed the 320 ps slew limit at SS, up to 949 ps, on
+  the node bus and column repeater wires.
+* The views are function mode only, were written from the flow's
+  parasitics, and the TT view was not compared with flat timing.
+* The top has no sign-off record row yet.
