@@ -6,7 +6,12 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 set report $::env(REPORTS_DIR)/eco.rpt
 close [open $report w]
 
+# read_sdc adds to the constraints in place, so the other mode's case analysis and exceptions are taken
+# back first. Left in, the func case on scan_in hid every shift path from the ports, and this step read
+# shift hold at +10 ps where sign-off read -46 ps.
 proc eco_constraints {mode} {
+    unset_case_analysis [get_ports {scan_en scan_in*}]
+    unset_path_exceptions -to [get_ports scan_out*]
     set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     read_sdc $::env(TOP_SDC_FILE)
