@@ -76,7 +76,9 @@ top-route: top-grt
 
 # HAND-OFF VIEWS
 # Abstract and one timing view a corner, each corner in a session of its own, with the tiles read
-# through their view of the same corner.
+# through their view of the same corner. The abstract comes out as the die's box, obstructed on every
+# layer and with the supply's cut ends as pins, so it is cut to the L with an OVERLAP polygon and its
+# supply pins kept on M9.
 top-views:
 	rm -rf $(TOP_WORK)/views.new && mkdir -p $(TOP_WORK)/views.new
 	for corner in SS TT FF; do \
@@ -86,6 +88,9 @@ top-views:
 	        laypnr -exit -no_init -threads $(TOP_PNR_THREADS) $(TOP_ROOT)/flow/tile/views.tcl \
 	        > $(TOP_WORK)/views.new/views_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/views.new/views_$$corner.log; exit 1; }; \
 	done
+	mv $(TOP_WORK)/views.new/obt_top.lef $(TOP_WORK)/views.new/obt_top.box.lef
+	python3 $(TOP_ROOT)/scripts/abstract_outline.py --lef $(TOP_WORK)/views.new/obt_top.box.lef \
+		--out $(TOP_WORK)/views.new/obt_top.lef --die "$$(tclsh $(TOP_ROOT)/flow/top/outline.tcl $(TOP_TILE_LEF) die)"
 	rm -rf $(TOP_WORK)/views && mv $(TOP_WORK)/views.new $(TOP_WORK)/views
 
 # A DEF of every stage, for the sign-off checks and for the picture.
@@ -113,3 +118,22 @@ top-picture:
 		openroad -exit -no_splash -gui $(TOP_ROOT)/flow/top/picture.tcl > picture_routed.log 2>&1; fi
 
 top-all: top-synth top-place top-defs top-probe top-picture
+
+# IR PROBE
+# The grid's drop on the newest layout stage, the cells at the powers of the last sign-off run and the
+# tiles at their own run's power, fed at the bump points of the top's sign-off configuration.
+TOP_IR_ODB ?= $(lastword $(sort $(wildcard $(TOP_RESULTS)/[3-6]_*.odb)))
+TOP_IR_POWER ?= $(TOP_ROOT)/build/signoff/obt_top/power/instances.tsv
+TOP_IR_TILE_WATTS ?= 0.01135
+
+top-ir-probe:
+	rm -rf $(TOP_WORK)/ir_probe && mkdir -p $(TOP_WORK)/ir_probe
+	for net in VDD VSS; do \
+		volts=$$( [ $$net = VDD ] && echo 0.7 || echo 0 ); \
+		python3 $(TOP_ROOT)/scripts/bump_points.py --config $(TOP_ROOT)/signoff/obt_top.toml --net $$net --size 1.6 \
+			--volts $$volts > $(TOP_WORK)/ir_probe/$$net.vsrc || exit 1; \
+	done
+	IR_PDN=$(TOP_IR_PDN) IR_ODB=$(TOP_IR_ODB) IR_POWER=$(TOP_IR_POWER) IR_TILE_WATTS=$(TOP_IR_TILE_WATTS) IR_OUT=$(TOP_WORK)/ir_probe \
+		IR_VSRC_VDD=$(TOP_WORK)/ir_probe/VDD.vsrc IR_VSRC_VSS=$(TOP_WORK)/ir_probe/VSS.vsrc \
+		laypnr -threads $(TOP_PNR_THREADS) -exit -no_splash $(TOP_ROOT)/flow/top/ir_probe.tcl > $(TOP_WORK)/ir_probe/probe.log 2>&1
+	grep -A8 "IR report" $(TOP_WORK)/ir_probe/probe.log | grep "Net\|Worstcase\|Percentage"
