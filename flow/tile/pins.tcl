@@ -1,6 +1,10 @@
 # PIN EDGE
-# Every pin is on M5 along the north edge. The node bus sits in the middle at the M7 pitch, so each wire of the
-# top's bus over the tile drops onto its pin, with node0 bit i beside node1 bit i. Other pins are two M5 tracks apart.
+# Every pin is on M5 along the north edge, at the M7 pitch, so that each of the top's wires over the tile
+# drops onto its pin. The node bus sits in the middle, with node0 bit i beside node1 bit i. After every
+# bus_group_size bus pins the next one stands bus_gap_tracks M7 tracks on. The top runs a VDD and a VSS
+# strap on M7 in each gap and stacks down to the tile's M6 stripes there, so the stripes are fed along their
+# length and not only beyond the pin edge's ends. The edge starts half a micron from the west corner, and
+# about 8 um stay free at the east end, where the far tile's result wires pass over the near tile.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -11,8 +15,11 @@ set m5_offset 0.012
 set m5_pitch 0.048
 set m7_offset 0.016
 set m7_pitch 0.064
-set side_pitch [expr {2 * $m5_pitch}]
+set side_pitch $m7_pitch
+set edge_start 0.5
 set group_gap 0.480
+set bus_group_size 80
+set bus_gap_tracks 10
 
 proc bits {name width} {
     set names {}
@@ -40,20 +47,25 @@ if {[llength $missing]} {
 }
 
 # PLACES
-set span [expr {([llength $west_pins] + [llength $east_pins]) * $side_pitch + [llength $bus_pins] * $m7_pitch + 2 * $group_gap}]
-set x [expr {($die_width - $span) / 2}]
+set bus_gaps [expr {([llength $bus_pins] - 1) / $bus_group_size}]
+set x $edge_start
 set places {}
 foreach name $west_pins {
     lappend places $name $x
     set x [expr {$x + $side_pitch}]
 }
 set first_bus_track [expr {int(ceil(($x + $group_gap - $m7_offset) / $m7_pitch))}]
+set track $first_bus_track
 set index 0
 foreach name $bus_pins {
-    lappend places $name [expr {$m7_offset + ($first_bus_track + $index) * $m7_pitch}]
+    if {$index > 0 && $index % $bus_group_size == 0} {
+        incr track [expr {$bus_gap_tracks - 1}]
+    }
+    lappend places $name [expr {$m7_offset + $track * $m7_pitch}]
+    incr track
     incr index
 }
-set x [expr {$m7_offset + ($first_bus_track + $index) * $m7_pitch + $group_gap}]
+set x [expr {$m7_offset + $track * $m7_pitch + $group_gap}]
 foreach name $east_pins {
     lappend places $name $x
     set x [expr {$x + $side_pitch}]
@@ -64,4 +76,7 @@ foreach {name x} $places {
     set x [expr {$m5_offset + $track * $m5_pitch}]
     place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.384} -force_to_die_boundary
 }
-puts "Pin edge: [expr {[llength $places] / 2}] pins from x = [format %.3f [lindex $places 1]] to [format %.3f [lindex $places end]] um"
+if {[lindex $places 1] < 0.5 || [lindex $places end] > $die_width - 0.5} {
+    error "pins.tcl: the pin edge does not fit the tile's width of $die_width um"
+}
+puts "Pin edge: [expr {[llength $places] / 2}] pins, $bus_gaps supply gaps in the bus, from x = [format %.3f [lindex $places 1]] to [format %.3f [lindex $places end]] um"
