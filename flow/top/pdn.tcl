@@ -12,55 +12,74 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # CORE GRID
-# The tiles' node bus pins sit at the full M7 pitch, so over a tile M7 is free only beyond its outermost
-# pins. The M7 pairs therefore repeat once per tile column: one in the middle of each vertical channel and
-# one on either side of it, clear of the pins. These same straps carry the V6 and V7 stacks down to the
-# tiles' M6 stripes and are the spine's M7 straps. M8 joins M7 to M9 outside the tiles (the tile grids
-# replace it over them), and M9 runs over everything at the bump pitch. Strap offsets give the centre of
-# the first strap.
+# The tile leaves free M7 tracks in regular gaps of its node bus pins, and beyond the pins at both ends. A
+# VDD and a VSS strap on M7 stand in every gap, once per tile column, and run over the whole die. Over the
+# tiles they carry the V6 and V7 stacks down to the tiles' M6 stripes, and in the spine they are its M7
+# straps, about 4.5 um apart. One more pair stands in the middle of each vertical channel. M8 joins M7 to
+# M9 outside the tiles (the tile grids replace it over them), and M9 runs over everything at the bump
+# pitch. Strap offsets give the centre of the first strap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile [[ord::get_db] findMaster obt_tile]
 set tile_width [expr {[$tile getWidth] / double($dbu)}]
 set column_pitch [expr {$tile_width + $::top_channel}]
 
-set pin_low $tile_width
-set pin_high 0.0
+set pin_centres {}
 foreach mterm [$tile getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {![regexp {^(node[01]_|take[01]$)} [$mterm getName]]} continue
     set box [$mterm getBBox]
-    set pin_low [expr {min($pin_low, [$box xMin] / double($dbu))}]
-    set pin_high [expr {max($pin_high, [$box xMax] / double($dbu))}]
+    lappend pin_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set pin_centres [lsort -real $pin_centres]
+
+# A gap is ten M7 tracks wide, and its middle track is the centre of the pair. The pins sit on M5 tracks,
+# up to 24 nm off the M7 tracks whose wires reach them, so the midpoint is snapped back to the M7 grid.
+set m7_track_offset 0.016
+set m7_track_pitch 0.064
+set m7_gap_min 0.4
+set gap_centres {}
+foreach left [lrange $pin_centres 0 end-1] right [lrange $pin_centres 1 end] {
+    if {$right - $left >= $m7_gap_min} {
+        set track [expr {round((($left + $right) / 2 - $m7_track_offset) / $m7_track_pitch)}]
+        lappend gap_centres [expr {$m7_track_offset + $track * $m7_track_pitch}]
+    }
+}
+if {[llength $gap_centres] < 8} {
+    error "the tile's node bus pins leave [llength $gap_centres] supply gaps, too few for the M7 straps"
 }
 
-set m7_width 0.544
-set m7_spacing 1.5
+set m7_width 0.160
+set m7_spacing 0.072
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
-set m7_clearance 1.0
-set m7_centres [list \
-    [expr {$pin_high + $m7_clearance + $m7_width / 2}] \
-    [expr {$tile_width + $::top_channel / 2 - ($m7_width + $m7_spacing) / 2}] \
-    [expr {$column_pitch + $pin_low - $m7_clearance - $m7_pair + $m7_width / 2}]]
-if {[lindex $m7_centres 0] + $m7_pair > [lindex $m7_centres 1] || [lindex $m7_centres 2] < [lindex $m7_centres 1] + $m7_pair} {
-    error "no room for three M7 pairs between the tiles' pins: [format %.3f $pin_high] to [format %.3f [expr {$column_pitch + $pin_low}]] um"
-}
+set m7_centres [lmap centre $gap_centres { expr {$centre - $m7_pair / 2 + $m7_width / 2} }]
+set channel_width 0.544
+set channel_spacing 1.5
+set channel_centre [expr {$tile_width + $::top_channel / 2 - ($channel_width + $channel_spacing) / 2}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The first M5 pair stands at 5.7 um, one pitch in from 0.3 um, where its via stacks put M4 pads within
-# the end-of-line keep-out of the west ports' M4 pins (0.4 um deep) and left 73 faults after routing. The
-# other straps keep their places, which clear the tiles' M5 pins: an offset of 1.3 um put straps in front
-# of them and the global route overflowed by 50,000 tracks.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 5.7
+# A pair at 0.3 um put M4 pads of its via stacks within the end-of-line keep-out of the west ports' M4
+# pins (0.4 um deep) and left 73 faults after routing, so the first pair stands at 3.0 um. At a pitch of
+# 5.4 um the dispatch copies' rails and M5 straps alone dropped about 7 mV (see the plan), so the pitch
+# is 2.7 um.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 3.0
 # The M6 pairs stand at least 1.4 um from every tile's north and south edge. At an offset of 0.513 um one
-# ended 23 nm below the raised west arm, under the M6 spacing of 32 nm.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.64
+# ended 23 nm below the raised west arm, under the M6 spacing of 32 nm. Their pitch and that of M8 follow
+# from the dispatch copies' current in the plan.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.64
 foreach centre $m7_centres {
-    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $column_pitch \
-        -offset [expr {fmod($centre, $column_pitch)}]
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $column_pitch -offset $centre
 }
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width $channel_width -spacing $channel_spacing -pitch $column_pitch \
+    -offset $channel_centre
+# The intake strip lies between the west arm's last channel pair and the notch, and its registers drew
+# their current over 17 um of M6, so it gets a pair of its own at three quarters of its width.
+set geometry [top_geometry $tile_width [expr {[$tile getHeight] / double($dbu)}]]
+set intake_centre [expr {[dict get $geometry west_width] + 0.75 * $::top_strip - ($channel_width + $channel_spacing) / 2}]
+add_pdn_stripe -grid top -layer M7 -width $channel_width -spacing $channel_spacing -pitch [dict get $geometry width] \
+    -offset $intake_centre
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
