@@ -44,7 +44,7 @@ proc near_column_x {group_sites notch_x} {
 # DISPATCH COPIES
 # Every bus group (four tiles in two columns) has its own copy of the dispatch registers. Each copy is
 # fenced into a band along the spine's edge, over the pins of the group's column nearer the intake
-# strip, where its inputs come from. That column's two tiles then hang straight below the registers.
+# strip, where its inputs come from. The band is placed once the column repeaters below have theirs.
 set band_density 0.5
 set band_clearance [expr {4 * $row_height}]
 set notch_x [dict get $geometry notch_x]
@@ -57,18 +57,6 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $groups] == 0} {
     error "no dispatch copies u_dispatch.g_bus\[*\] in the netlist"
-}
-
-dict for {group insts} $groups {
-    set group_sites [lrange $sites [expr {4 * $group}] [expr {4 * $group + 3}]]
-    set height [snap_up [expr {[cell_area $insts $dbu] / $tile_width / $band_density}] $row_height]
-    set box_x [near_column_x $group_sites $notch_x]
-    if {[lindex $group_sites 0 2] eq "R0"} {
-        set box_y [expr {[dict get $geometry spine_low] + $band_clearance}]
-    } else {
-        set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $height}]
-    }
-    fence dispatch_$group $insts [list $box_x $box_y [expr {$box_x + $tile_width}] [expr {$box_y + $height}]] $dbu
 }
 
 # RAY BUS AND CONFIGURATION
@@ -88,10 +76,67 @@ set centre_x [expr {[dict get $geometry width] / 2 - $centre_width / 2}]
 set centre_y [snap_up [expr {([dict get $geometry spine_low] + [dict get $geometry spine_high] - $centre_height) / 2}] $row_height]
 fence ray_bus $centre [list $centre_x $centre_y [expr {$centre_x + $centre_width}] [expr {$centre_y + $centre_height}]] $dbu
 
-# FAR COLUMN REPEATERS
-# Left to itself, the global router joins the two columns of a group through the row channels, which
-# then overflow. Every bus wire therefore gets one repeater at the spine's edge above the far column's
-# pins, so that column's wire drops straight down on M7 and the spine carries the only horizontal run.
+# Repeaters stand in the band's rows nearest the tiles, each as near as it fits to the x of the pins it drives, and
+# are fixed there. Left to the placer, a near column's repeaters were drawn 60 um sideways towards their
+# driver, and the wire to the pins grew to 48 fF.
+proc place_at_pins {block insts targets box dbu from_top} {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] low_x low_y high_x high_y
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= $low_y && [$row_box yMax] <= $high_y} {
+            lappend rows [list [$row_box yMin] $row]
+        }
+    }
+    set rows [lsort -integer -index 0 {*}[expr {$from_top ? "-decreasing" : ""}] $rows]
+    set row_count 8
+    if {[llength $rows] < $row_count} {
+        error "bus.tcl: a repeater band holds [llength $rows] rows, fewer than $row_count"
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMax] <= $low_x || [$inst_box xMin] >= $high_x || [$inst_box yMax] <= $low_y || [$inst_box yMin] >= $high_y} continue
+        lappend fixed [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax]]
+    }
+    set ordered [lsort -real -index 1 [lmap inst $insts { list $inst [dict get $targets $inst] }]]
+    set cursor [lrepeat $row_count $low_x]
+    set index 0
+    foreach item $ordered {
+        lassign $item inst target
+        set slot [expr {$index % $row_count}]
+        lassign [lindex $rows $slot] row_y row
+        set site [[$row getSite] getWidth]
+        set width [[$inst getMaster] getWidth]
+        set origin [[$row getBBox] xMin]
+        set x [expr {max([lindex $cursor $slot], round($target * $dbu) - $width / 2, $low_x)}]
+        set x [expr {$origin + int(ceil(($x - $origin) / double($site))) * $site}]
+        foreach obstacle [lsort -integer -index 0 $fixed] {
+            lassign $obstacle obstacle_low obstacle_y obstacle_high
+            if {$obstacle_y == $row_y && $x < $obstacle_high && $x + $width > $obstacle_low} {
+                set x [expr {$origin + int(ceil(($obstacle_high - $origin) / double($site))) * $site}]
+            }
+        }
+        if {$x + $width > $high_x} {
+            error "bus.tcl: repeater [$inst getName] does not fit its band at x = [expr {$x / double($dbu)}] um"
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        lset cursor $slot [expr {$x + $width}]
+        incr index
+    }
+}
+
+# COLUMN REPEATERS
+# Every bus wire gets one repeater a tile column at the spine's edge, above that column's pins, so that
+# the column's two tiles hang straight below it on M7 and the spine carries the only horizontal run, from
+# the dispatch copy to the two repeaters. Left to itself, the global router joined the two columns of a
+# group through the row channels, which then overflowed. With only the far column buffered, the near
+# column hung on the copy's own wire, which ran up to 390 um with both columns' tiles on it and reached a
+# slew of 949 ps. No unbuffered run is now longer than a tile's height below the spine and a column pitch
+# along it, inside the length that the plan derives for 320 ps at SS.
 # The repeaters and both halves of every bus wire are dont_touch. Otherwise the timing-driven
 # placement keeps them but strings about eight buffers of its own along every wire, because its
 # estimate leads each wire around the tiles, whose lower layers are closed to it.
@@ -112,37 +157,57 @@ foreach inst [$block getInsts] {
 
 set count 0
 set repeaters {}
+set repeater_x {}
+set drivers {}
 dict for {net_name net_loads} $loads {
-    set far {}
-    set far_distance -1.0
+    set columns {}
     foreach load $net_loads {
-        lassign $load arm column
-        set distance [expr {abs($column * $pitch_x - $notch_x)}]
-        if {$distance > $far_distance} {
-            set far [list $arm $column]
-            set far_distance $distance
+        lassign $load arm column iterm
+        dict lappend columns [list $arm $column] $iterm
+    }
+    set buffers {}
+    dict for {key iterms} $columns {
+        lassign $key arm column
+        set sum 0.0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set sum [expr {$sum + $pin_x / double($dbu)}]
         }
+        set x [expr {$sum / [llength $iterms]}]
+        set y [expr {$arm eq "south" ? [dict get $geometry spine_low] + 1.5 : [dict get $geometry spine_high] - 1.5}]
+        set buffer [insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $iterms { sta::find_pin [$iterm getName] }] \
+            -location [list $x $y] -buffer_name bus_${arm}_${column} -net_name bus_${arm}_${column}]
+        lappend buffers $buffer
+        set inst [$block findInst [get_full_name $buffer]]
+        dict lappend repeaters [list $arm $column] $inst
+        dict set repeater_x $inst $x
+        incr count
     }
-    lassign $far arm column
-    set pins {}
-    set sum 0.0
-    foreach load $net_loads {
-        if {[lrange $load 0 1] ne $far} continue
-        set iterm [lindex $load 2]
-        lappend pins [sta::find_pin [$iterm getName]]
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set sum [expr {$sum + $pin_x / double($dbu)}]
+    foreach buffer $buffers {
+        set_dont_touch $buffer
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
     }
-    set x [expr {$sum / [llength $pins]}]
-    set y [expr {$arm eq "south" ? [dict get $geometry spine_low] + 1.5 : [dict get $geometry spine_high] - 1.5}]
-    set buffer [insert_buffer -buffer_cell $repeater -load_pins $pins -location [list $x $y] \
-        -buffer_name bus_${arm}_${column} -net_name bus_${arm}_${column}]
-    set_dont_touch $buffer
-    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
-    dict lappend repeaters [list $arm $column] [$block findInst [get_full_name $buffer]]
-    incr count
+    lappend drivers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [lindex $buffers 0] -filter "direction == input"]] -filter "direction == output"]]
 }
-puts "Node bus: $count far column repeaters"
+
+# LAUNCH DRIVERS
+# The spine run from a dispatch copy to its two repeaters is up to two column pitches long, and repair
+# cannot size the driver of a dont_touch net, so synthesis's inverters (down to INVx1) stand at a size
+# that reaches the repeaters within the slew limit.
+set launch INVx6_ASAP7_75t_R
+set resized 0
+foreach driver $drivers {
+    set cell [get_lib_cells -of_objects $driver]
+    if {![string match INVx* [get_name $cell]]} {
+        error "bus.tcl: the node bus driver [get_full_name $driver] is a [get_name $cell], not an inverter"
+    }
+    if {[regexp {INVx(\d+)_} [get_name $cell] -> size] && $size < 6} {
+        replace_cell $driver $launch
+        incr resized
+    }
+}
+puts "Node bus: $resized launch inverters raised to $launch"
+puts "Node bus: $count column repeaters"
 
 # The repeaters are fenced into a band at the spine's edge over their column. Left free, the placer
 # pulled them towards their far row's pins and down into the column channels, and their wires then
@@ -150,6 +215,7 @@ puts "Node bus: $count far column repeaters"
 # filled to 20% only. At 50% the band was 2.7 um high and global routing found twice the pin access
 # that detailed routing can reach there.
 set repeater_density 0.2
+set band_top {}
 dict for {key insts} $repeaters {
     lassign $key arm column
     set height [snap_up [expr {[cell_area $insts $dbu] / $tile_width / $repeater_density}] $row_height]
@@ -160,6 +226,25 @@ dict for {key insts} $repeaters {
         set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $height}]
     }
     fence repeaters_${arm}_$column $insts [list $box_x $box_y [expr {$box_x + $tile_width}] [expr {$box_y + $height}]] $dbu
+    dict set band_top $key $height
+    place_at_pins $block $insts $repeater_x [list $box_x $box_y [expr {$box_x + $tile_width}] [expr {$box_y + $height}]] $dbu \
+        [expr {$arm eq "west"}]
+}
+
+# The dispatch copy of each group lies just inside its near column's repeater band, two rows apart.
+dict for {group insts} $groups {
+    set group_sites [lrange $sites [expr {4 * $group}] [expr {4 * $group + 3}]]
+    set height [snap_up [expr {[cell_area $insts $dbu] / $tile_width / $band_density}] $row_height]
+    set box_x [near_column_x $group_sites $notch_x]
+    set column [expr {int(round($box_x / $pitch_x))}]
+    if {[lindex $group_sites 0 2] eq "R0"} {
+        set inner [dict get $band_top [list south $column]]
+        set box_y [expr {[dict get $geometry spine_low] + $band_clearance + $inner + 2 * $row_height}]
+    } else {
+        set inner [dict get $band_top [list west $column]]
+        set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $inner - 2 * $row_height - $height}]
+    }
+    fence dispatch_$group $insts [list $box_x $box_y [expr {$box_x + $tile_width}] [expr {$box_y + $height}]] $dbu
 }
 
 # RAY BUS AND CONTROL REPEATERS
@@ -196,6 +281,8 @@ foreach inst [$block getInsts] {
 }
 
 set count 0
+set band_repeaters {}
+set band_arm {}
 dict for {net_name net_loads} $ray_loads {
     set columns {}
     foreach load $net_loads {
@@ -219,8 +306,18 @@ dict for {net_name net_loads} $ray_loads {
         set group [band_group $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $dbu]
         if {$group ne "NULL"} {
             $group addInst $inst
+            dict lappend band_repeaters [$group getName] $inst
+            dict set band_arm [$group getName] $arm
+            dict set repeater_x $inst $x
         }
         incr count
     }
+}
+
+# These repeaters join the band's rows beside the node bus repeaters, at the x of their pins.
+dict for {name insts} $band_repeaters {
+    set box [lindex [[[$block findGroup $name] getRegion] getBoundaries] 0]
+    place_at_pins $block $insts $repeater_x [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        { expr {$value / double($dbu)} }] $dbu [expr {[dict get $band_arm $name] eq "west"}]
 }
 puts "Ray bus and controls: $count column repeaters"

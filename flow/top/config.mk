@@ -73,7 +73,9 @@ export OR_SEED = 1
 export SCAN_TILE_FLOPS = 64
 export SCAN_TILE_CHAIN = 4046 4047
 export SCAN_STRIP_WIDTH = 6.48
-export SCAN_LEAF_BIN = 8.64
+# A leaf bin of 8.64 um gave one scan-enable buffer about 100 flops of a dispatch copy and a slew of
+# 359 ps at their SE pins, so the bins are halved.
+export SCAN_LEAF_BIN = 4.32
 export TOP_SCAN_CHAINS ?= $(WORK_HOME)/scan_chains.tsv
 
 # CLOCK TREE
@@ -86,6 +88,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Delay cells behind each scan_in buffer, sized from sign-off's shift hold in the plan
+export SCAN_IN_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export SCAN_IN_DELAY_CELLS = 2
 
 # GLOBAL ROUTE
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
