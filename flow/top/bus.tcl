@@ -89,7 +89,7 @@ proc place_at_pins {block insts targets box dbu from_top} {
         }
     }
     set rows [lsort -integer -index 0 {*}[expr {$from_top ? "-decreasing" : ""}] $rows]
-    set row_count 8
+    set row_count 12
     if {[llength $rows] < $row_count} {
         error "bus.tcl: a repeater band holds [llength $rows] rows, fewer than $row_count"
     }
@@ -131,16 +131,17 @@ proc place_at_pins {block insts targets box dbu from_top} {
 
 # COLUMN REPEATERS
 # Every bus wire gets one repeater a tile column at the spine's edge, above that column's pins, so that
-# the column's two tiles hang straight below it on M7 and the spine carries the only horizontal run, from
-# the dispatch copy to the two repeaters. Left to itself, the global router joined the two columns of a
-# group through the row channels, which then overflowed. With only the far column buffered, the near
-# column hung on the copy's own wire, which ran up to 390 um with both columns' tiles on it and reached a
-# slew of 949 ps. No unbuffered run is now longer than a tile's height below the spine and a column pitch
-# along it, inside the length that the plan derives for 320 ps at SS.
+# the column's two tiles hang straight below it on M7. The near column's repeater also drives the far
+# column's, one column pitch along the same rows, so the spine's only long horizontal run is that straight
+# stretch. Left to itself, the global router joined the two columns of a group through the row channels,
+# which then overflowed. With only the far column buffered, the near column hung on the copy's own wire,
+# which ran up to 390 um with both columns' tiles on it and reached a slew of 949 ps. With the dispatch
+# copy driving both repeaters, that run still wandered through the crowded spine to about 280 um. No
+# unbuffered run is now longer than the lengths that the plan derives for 320 ps at SS.
 # The repeaters and both halves of every bus wire are dont_touch. Otherwise the timing-driven
 # placement keeps them but strings about eight buffers of its own along every wire, because its
 # estimate leads each wire around the tiles, whose lower layers are closed to it.
-set repeater BUFx4f_ASAP7_75t_L
+set repeater BUFx6f_ASAP7_75t_L
 set loads {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $tile} continue
@@ -165,9 +166,15 @@ dict for {net_name net_loads} $loads {
         lassign $load arm column iterm
         dict lappend columns [list $arm $column] $iterm
     }
+    # The far column's repeater comes first, and the near column's then drives it along the band.
+    set order [lsort -real -decreasing -index 1 [lmap key [dict keys $columns] {
+        list $key [expr {abs([lindex $key 1] * $pitch_x - $notch_x)}] }]]
     set buffers {}
-    dict for {key iterms} $columns {
+    set chained {}
+    foreach item $order {
+        set key [lindex $item 0]
         lassign $key arm column
+        set iterms [dict get $columns $key]
         set sum 0.0
         foreach iterm $iterms {
             lassign [$iterm getAvgXY] found pin_x pin_y
@@ -175,8 +182,10 @@ dict for {net_name net_loads} $loads {
         }
         set x [expr {$sum / [llength $iterms]}]
         set y [expr {$arm eq "south" ? [dict get $geometry spine_low] + 1.5 : [dict get $geometry spine_high] - 1.5}]
-        set buffer [insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $iterms { sta::find_pin [$iterm getName] }] \
+        set pins [concat [lmap iterm $iterms { sta::find_pin [$iterm getName] }] $chained]
+        set buffer [insert_buffer -buffer_cell $repeater -load_pins $pins \
             -location [list $x $y] -buffer_name bus_${arm}_${column} -net_name bus_${arm}_${column}]
+        set chained [get_pins -of_objects $buffer -filter "direction == input"]
         lappend buffers $buffer
         set inst [$block findInst [get_full_name $buffer]]
         dict lappend repeaters [list $arm $column] $inst
@@ -187,13 +196,12 @@ dict for {net_name net_loads} $loads {
         set_dont_touch $buffer
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
     }
-    lappend drivers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [lindex $buffers 0] -filter "direction == input"]] -filter "direction == output"]]
+    lappend drivers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $chained] -filter "direction == output"]]
 }
 
 # LAUNCH DRIVERS
-# The spine run from a dispatch copy to its two repeaters is up to two column pitches long, and repair
-# cannot size the driver of a dont_touch net, so synthesis's inverters (down to INVx1) stand at a size
-# that reaches the repeaters within the slew limit.
+# Repair cannot size the driver of a dont_touch net, so synthesis's inverters (down to INVx1) are raised
+# to a size that drives the run from the dispatch copy to the near column's repeater.
 set launch INVx6_ASAP7_75t_R
 set resized 0
 foreach driver $drivers {

@@ -26,7 +26,7 @@ close $report
 # that already drives a single buffer keeps that one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set port_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx4f_ASAP7_75t_SL
 set added 0
 set kept 0
 foreach port [get_ports -filter "direction == input"] {
