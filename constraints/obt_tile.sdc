@@ -48,7 +48,9 @@ set all_data_outputs [concat $result_outputs $done_outputs $scan_outputs]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $all_data_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-set_load 10 $all_data_outputs
+# A far-row tile's outputs run about 110 um over the near tile to the spine, where the top's first cell
+# stands, so every output is sized for that wire.
+set_load 40 $all_data_outputs
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

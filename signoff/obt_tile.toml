@@ -23,14 +23,15 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Tile port budgets, derived from the top: the top drives every input from a flop within about 400 um and
-# takes every output into a flop beside the tile's column.
+# takes every output into a flop beside the tile's column. An output of a far-row tile drives about 110 um
+# of wire to the spine, about 40 fF.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.560]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+load_ff = 40
 
 [[timing.port]]
 name = "*"
@@ -38,4 +39,4 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+load_ff = 40
