@@ -307,9 +307,14 @@ Tile
 The tile outline follows from its synthesized area with scan flops at 60%
 starting utilization. The width is held at 104 um so that the 1,345 pins fit
 on the north edge at the M7 pitch, node bus bit i of port 0 beside bit i of
-port 1. The height comes out at about 90 um. The tile's signals use M1 to M6.
-Its power grid has M1 rails, M5 straps and M6 stripes, and the M6 stripes are
-its supply pins along their whole length.
+port 1. After every 80 bus pins the next stands ten M7 tracks on, and the
+top runs a VDD and a VSS strap in each of these 14 gaps, so the top's via
+stacks reach the tile's stripes every 5.7 um along the bus, under the far
+tile's bus wires too. The pins start half a micron from the west corner and
+leave about 8 um free at the east end, over which the far tile's result
+wires pass the near tile. The height comes out at about 90 um. The tile's
+signals use M1 to M6. Its power grid has M1 rails, M5 straps and M6
+stripes, and the M6 stripes are its supply pins along their whole length.
 
 The sliced registers stand in 22 columns between the node buffer and the
 sorter, in data-flow order (front end, slab copy, plane-test registers), bit
@@ -347,10 +352,80 @@ gap between the two western columns, so about 3,000 wires meet there. At
 
 The arms carry a hard placement blockage and no rows, so no top cell lands
 over or between the tiles. Each group's node-bus register copy is fenced in
-the spine beside its group, and each bus wire has one repeater fenced at the
-spine edge above the far column. The ray bus and the per-tile controls get
-one repeater per column. Over the tiles the bus drops to the tile pins on
-M7.
+the spine beside its group, and each bus wire has one repeater for each of
+the group's two columns, fixed at the spine edge above that column's pins.
+The ray bus and the per-tile controls get one repeater per column in the
+same rows. Over the tiles the bus drops to the tile pins on M7.
+
+Node bus repeaters
+~~~~~~~~~~~~~~~~~~
+
+The slew limit is 320 ps at SS. An unbuffered run of length L on one layer,
+driven through R and loaded at its end with C, reaches a slew of about
+2.2 (R (cL + C) + rL (cL/2 + C)), with r and c the layer's resistance and
+capacitance per micron from the platform's RC table. With the repeater
+``BUFx4f`` (R about 1.3 kOhm at SS, from the slope of its transition table)
+and two tile pins (1.5 fF), the longest runs for 320 ps are:
+
+=====  ============  ============  ===========
+layer  r (Ohm/um)    c (fF/um)     longest run
+=====  ============  ============  ===========
+M2     46.2          0.185         150 um
+M4     20.3          0.189         210 um
+M6     11.9          0.176         270 um
+M7     12.5          0.147         295 um
+=====  ============  ============  ===========
+
+A column repeater drives its two tiles over about 100 um of M7, straight
+down over the near tile. The launch inverter of a dispatch copy (at least
+``INVx6``, which drives harder than the repeater) reaches its two column
+repeaters along the spine over at most two column pitches, on M4 or M6.
+Both runs are inside the table. The wires are dont_touch, so repair cannot
+add buffers of its own. On the first pass only the far column had a
+repeater, and the copy's own wire ran up to 390 um with four tiles and the
+far repeater on it (949 ps). Slew is wire-bound here, so FF reads nearly
+the same as SS.
+
+Power grid
+~~~~~~~~~~
+
+The sustained workload draws about 190 mW (run 07): 11.4 mW in each tile
+and 42 mW in the top's cells, 270 mA on each net at 0.7 V. The top's share
+of the 3% rail budget is 2% (14 mV) and the tile's 1% (7 mV). Both nets are
+fed from bumps at a 40 um pitch, each net's bumps on its own M9 straps and
+the two arrays staggered, 1.6 um pads, about 2.6 mA a bump.
+
+The current is far from even. A tile draws 1.2 uW/um2, while the dispatch
+copies and their logic draw up to 18 uW/um2 over a 5.4 um square (0.5 mW).
+A strap segment of length l and resistance r' per micron, fed at both ends
+and collecting a current I along it, drops I r' l / 8. At the dispatch copies
+this gives, per level of the first pass's grid, about 8 mV along the M5
+straps between M6 straps 10.8 um apart, 7 mV along M7 between M8 straps
+12 um apart, 4 mV along M8 to the M9 straps and 2 mV in the rails and the
+via stacks. The grid therefore closes each level's pitch:
+
+=====  ===============  ==============  ===========================================
+layer  width            pitch per net   where and why
+=====  ===============  ==============  ===========================================
+M1-M2  rails            every row       cells
+M5     0.12 um pair     2.7 um          everywhere; halves the rails' run and M5's
+M6     0.288 um pair    5.4 um          outside the tiles; quarters M5's drop
+M7     0.16 um pair     one in each     the tile's 14 bus gaps (5.7 um apart),
+                        bus gap         over the tiles and the spine: stacks onto
+                                        every tile stripe, and the spine's M7
+M7     0.544 um pair    one a column    each vertical channel and the intake strip
+M8     1.6 um pair      6.0 um          outside the tiles; halves M7's run
+M8     0.288 um         5.4 um          over each tile M6 stripe, same net
+M9     1.6 um           40 um           bump straps
+=====  ===============  ==============  ===========================================
+
+The IR probe of the placed layout (``make top-ir-probe``, the cells at the
+powers of run 07) read 8.9% on the first pass's grid (sign-off read 8.2%
+there), 2.7% with the gap straps and denser M6 and M8, and 1.6% with M5 at
+2.7 um and the intake pair. Fed only where the top's straps cross its
+stripes, the tile drops 0.32% of its own, against 1.97% when it was fed at
+its ends.
+
 
 Port budgets
 ------------
