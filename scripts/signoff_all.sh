@@ -9,6 +9,11 @@ out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
 
+# Each sign-off run writes a folder of its own, and a folder left by a stopped run would be refused.
+# RECORD=1 adds each level's figure row to runs/signoff.csv.
+record=${RECORD:+--record}
+rm -rf build/signoff/obt_tile build/signoff/obt_top build/signoff/obt_tile_endfeed
+
 failed=0
 run_step() {
     local name=$1
@@ -29,17 +34,19 @@ run_step() {
 # A sign-off verdict of FAIL stops nothing, but a layout that does not reach its GDS stops the levels above.
 run_step tile-layout make --no-print-directory tile-final tile-views || exit 1
 run_step tile-checks make --no-print-directory tile-final-checks
-run_step tile-signoff signoff run signoff/obt_tile.toml -j "$signoff_jobs"
+run_step tile-signoff signoff run signoff/obt_tile.toml -j "$signoff_jobs" --out build/signoff/obt_tile $record
 
 # TOP
 run_step top-layout make --no-print-directory top-synth top-place top-route top-views || exit 1
-run_step top-signoff signoff run signoff/obt_top.toml -j "$signoff_jobs"
+run_step top-signoff signoff run signoff/obt_top.toml -j "$signoff_jobs" --out build/signoff/obt_top $record
 
 # OWN CHECKS
 run_step mutants make --no-print-directory mutants-check
 run_step top-floorplan make --no-print-directory top-final-checks
 run_step scan make --no-print-directory scan-tile scan-top scan-tile-broken scan-top-broken
 run_step flat-timing make --no-print-directory flat-timing flat-timing-broken
+run_step flow-timing make --no-print-directory flow-timing-tile flow-timing-top flow-timing-broken
+run_step abstract make --no-print-directory lef-check lef-check-broken view-check view-check-broken
 run_step tile-endfeed make --no-print-directory tile-ir-endfeed
 run_step ir-drop make --no-print-directory ir-check
 run_step vt-share make --no-print-directory vt-check vt-check-broken ir-check-broken
