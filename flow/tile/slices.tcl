@@ -79,7 +79,7 @@ proc column_free {x width first count rows blocked} {
 
 # PLACEMENT
 set sites_file [open $::env(RESULTS_DIR)/slice_sites.tsv w]
-puts $sites_file "instance\tword\tbit\tx_um\ty_um\torient"
+puts $sites_file "instance\tword\tbit\tx_um\ty_um\torient\tcell"
 set placed 0
 foreach prefix $columns {
     set bits [dict get $words $prefix]
@@ -94,8 +94,8 @@ foreach prefix $columns {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         $inst setDoNotTouch 1
-        puts $sites_file [format "%s\t%s\t%d\t%.3f\t%.3f\t%s" [$inst getName] $prefix $bit \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$row getOrient]]
+        puts $sites_file [format "%s\t%s\t%d\t%.3f\t%.3f\t%s\t%s" [$inst getName] $prefix $bit \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$row getOrient] [[$inst getMaster] getName]]
         incr placed
     }
     set x [expr {$x + $pitch}]
