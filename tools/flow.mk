@@ -16,7 +16,8 @@ TILE_RTL ?= rtl/obt_pkg.sv $(filter-out rtl/obt_pkg.sv $(TOP_ONLY_UNITS:%=rtl/%.
     $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/obt_*.sv))))
 TILE_SDC := constraints/obt_tile.sdc
 TILE_FLOW := flow/tile
-TILE_HOOKS := $(filter-out %/image.tcl %/views.tcl,$(sort $(wildcard $(PROJECT_ROOT)/$(TILE_FLOW)/*.tcl)))
+TILE_HOOKS := $(filter-out %/image.tcl %/views.tcl,$(sort $(wildcard $(PROJECT_ROOT)/$(TILE_FLOW)/*.tcl))) \
+    $(PROJECT_ROOT)/tools/tile_eco.tcl
 
 # OUTPUTS
 TILE_BUILD := $(PROJECT_ROOT)/build/flow_tile
