@@ -303,8 +303,9 @@ its supply pins along their whole length.
 
 The sliced registers stand in 22 columns between the node buffer and the
 sorter, in data-flow order (front end, slab copy, plane-test registers), bit
-i of a word on row i. They are placed at their final scan-flop size and fixed
-before placement, so that repair and the clock tree cannot move them.
+i of a word on row i. They are placed at their final scan-flop size, fixed
+and marked dont_touch before placement, so that repair, the clock tree and the
+routed-layout ECO can neither move nor resize them.
 
 Top
 ~~~

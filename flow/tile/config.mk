@@ -69,6 +69,14 @@ export HOLD_SLACK_MARGIN = 20
 export TILE_SLVT_SHARE = 0.225
 export TILE_VT_KEEP_SLACK = 20
 
+# ROUTED-LAYOUT ECO
+# Hold at FF ended at +5.2 ps after routing, which leaves nothing for the few picoseconds that flat timing at
+# the top reads worse than the tile alone. The ECO pads it to 12 ps. The setup margin lies under the routed slack
+# at SS (+7.8 ps), so the ECO spends nothing on setup and its hold cells cannot take setup below 5 ps.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/tile_eco.tcl
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 12
+
 # FINISH
 export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_report.tcl
 
