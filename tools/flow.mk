@@ -97,6 +97,7 @@ $(TILE_BUILD)/obt_tile.route.def: $(TILE_BUILD)/obt_tile.place.def
 	grep -h "Total wirelength\|Number of violations\|total drv\|Elapsed" $(TILE_LOGS)/5_*.log $(TILE_LOGS)/6_*.log \
 	    >> $(TILE_BUILD)/obt_tile.route_summary.txt
 	cp $(TILE_REPORTS)/cts_clock.rpt $(TILE_BUILD)/obt_tile.cts_clock.rpt
+	cp $(TILE_REPORTS)/eco.rpt $(TILE_BUILD)/obt_tile.eco.rpt
 	cp $(TILE_REPORTS)/final_timing.rpt $(TILE_BUILD)/obt_tile.final_timing.rpt
 	cp $(TILE_RESULTS)/6_final.def $@
 
