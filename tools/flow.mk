@@ -110,10 +110,14 @@ $(TILE_FINAL)/obt_tile.def: $(TILE_BUILD)/obt_tile.route.def
 	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/obt_tile.v
 	cp $(TILE_RESULTS)/6_final.def $@
 
+# The slice report is kept beside the final DEF for the hand-off only when it passes.
 tile-final-checks: $(TILE_FINAL)/obt_tile.def
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $< --config $(PROJECT_ROOT)/$(TILE_FLOW)/config.mk \
 	    --sites $(TILE_BUILD)/obt_tile.slice_sites.tsv
-	python3 $(PROJECT_ROOT)/scripts/slice_report.py --def $< --sites $(TILE_BUILD)/obt_tile.slice_sites.tsv
+	rm -f $(TILE_FINAL)/obt_tile.slices.rpt
+	python3 $(PROJECT_ROOT)/scripts/slice_report.py --def $< --sites $(TILE_BUILD)/obt_tile.slice_sites.tsv \
+	    > $(TILE_FINAL)/obt_tile.slices.rpt.new; status=$$?; cat $(TILE_FINAL)/obt_tile.slices.rpt.new; \
+	    [ $$status -eq 0 ] && mv $(TILE_FINAL)/obt_tile.slices.rpt.new $(TILE_FINAL)/obt_tile.slices.rpt
 
 # VIEWS FOR THE TOP
 # Each corner is written in a session of its own: with several corners loaded, the fast model takes the slow
