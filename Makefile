@@ -91,14 +91,15 @@ top-final-checks:
 		--lef build/flow_tile/views/obt_tile.lef
 
 # HAND-OFF VIEWS
-# GDS, abstract, one timing view a corner, netlist, parasitics and constraints of each level.
+# GDS, abstract, one timing view a corner, netlist, parasitics and constraints of each level, and the tile's
+# slice report, which tile-final-checks keeps only when it passes.
 HANDOFF := build/handoff
 
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/obt_tile $(HANDOFF)/obt_top
 	cp build/flow_tile/final/obt_tile.gds build/flow_tile/final/obt_tile.v build/flow_tile/views/obt_tile.lef \
 		build/flow_tile/views/obt_tile_SS.lib build/flow_tile/views/obt_tile_TT.lib build/flow_tile/views/obt_tile_FF.lib \
-		constraints/obt_tile.sdc $(HANDOFF)/obt_tile/
+		constraints/obt_tile.sdc build/flow_tile/final/obt_tile.slices.rpt $(HANDOFF)/obt_tile/
 	cp build/flow_tile/orfs/results/asap7/obt_tile/base/6_final.spef $(HANDOFF)/obt_tile/obt_tile.spef
 	cp build/flow_top/final/obt_top.gds build/flow_top/final/obt_top.v build/flow_top/final/obt_top.spef \
 		build/flow_top/views/obt_top.lef build/flow_top/views/obt_top_SS.lib build/flow_top/views/obt_top_TT.lib \
