@@ -149,6 +149,9 @@ IR drop of tiles         each tile's own drop, fed at the top's via stacks,     
                          sum 3%
 SLVT share               share of cells and area per level and over the block   an SLVT tile, an unknown
 (``vt-check``)                                                                  cell
+slice columns            sliced bits within 1 um of their sites in the routed   one column moved by
+(``tile-final-checks``)  tile (98%), and none resized                           1.5 um, one given a
+                                                                                larger flop
 kept mutants             the patches of earlier survivors against the runs      a mutant that changes no
 (``mutants-check``)      they name                                              output
 four-state runs          no valid or ready output unknown after reset           (in the bench)

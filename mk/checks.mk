@@ -1,6 +1,7 @@
 CHECK_BUILD ?= build/checks
 CHECK_TILE_DEF ?= build/flow_tile/final/obt_tile.def
 CHECK_TILE_LEF ?= build/flow_tile/views/obt_tile.lef
+CHECK_TILE_SITES ?= build/flow_tile/obt_tile.slice_sites.tsv
 # The tile's drop is taken from a run fed where the top actually reaches its stripes.
 CHECK_TILE_IR ?= build/signoff/obt_tile_endfeed/ir
 CHECK_TOP_FINAL_DEF ?= build/flow_top/final/obt_top.def
@@ -16,7 +17,8 @@ TILE_DROP := python3 scripts/tile_drop.py --lef $(CHECK_TILE_LEF) --tile-ir $(CH
 # The synthetic cases take the signed-off tile, fed along its stripes, so that the good case is within both shares.
 CASE_DROP := python3 scripts/tile_drop.py --lef $(CHECK_TILE_LEF) --tile-ir build/signoff/obt_tile/ir $(addprefix --limits ,$(CHECK_LIMITS))
 
-.PHONY: tile-ir-endfeed bump-sources ir-check ir-check-case ir-check-broken vt-check vt-check-broken
+.PHONY: tile-ir-endfeed bump-sources ir-check ir-check-case ir-check-broken vt-check vt-check-broken \
+	tile-slices-broken
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -57,3 +59,23 @@ vt-check-broken: | $(CHECK_BUILD)
 	grep '^FAIL block: SLVT 29.84%' $(CHECK_BUILD)/vt_share_over.txt
 	! python3 scripts/vt_share.py --def $(VT_CASES)/unknown_cell.def > $(CHECK_BUILD)/vt_share_unknown.txt
 	grep '^FAIL obt_top: 1 unknown cells' $(CHECK_BUILD)/vt_share_unknown.txt
+
+# SLICE COLUMNS
+# Copies of the final DEF with one column moved by 1.5 um, or given a larger flop, must fail the slice report on
+# that column. The column holds 35 of the 585 bits, so the share falls under 98%.
+SLICE_BREAK_WORD ?= u_slab.slice_entry_x_q
+SLICE_BREAK_CELL ?= SDFHx2_ASAP7_75t_R
+SLICE_BREAK := python3 scripts/break_slice_column.py --def $(CHECK_TILE_DEF) --sites $(CHECK_TILE_SITES) \
+	--word $(SLICE_BREAK_WORD)
+SLICE_REPORT := python3 scripts/slice_report.py --sites $(CHECK_TILE_SITES)
+
+tile-slices-broken: | $(CHECK_BUILD)
+	$(SLICE_BREAK) --dx 1.5 --out $(CHECK_BUILD)/obt_tile.column_moved.def
+	! $(SLICE_REPORT) --def $(CHECK_BUILD)/obt_tile.column_moved.def > $(CHECK_BUILD)/slices_column_moved.txt
+	grep -E '^$(SLICE_BREAK_WORD) +[0-9]+ +0 +0 +1\.500$$' $(CHECK_BUILD)/slices_column_moved.txt
+	grep '^SLICE FAIL$$' $(CHECK_BUILD)/slices_column_moved.txt
+	$(SLICE_BREAK) --cell $(SLICE_BREAK_CELL) --out $(CHECK_BUILD)/obt_tile.column_resized.def
+	! $(SLICE_REPORT) --def $(CHECK_BUILD)/obt_tile.column_resized.def > $(CHECK_BUILD)/slices_column_resized.txt
+	grep -E '^SLICE bits [0-9]+ within_1um [0-9]+ share 100\.00% worst_um 0\.000 resized [1-9]' \
+		$(CHECK_BUILD)/slices_column_resized.txt
+	grep '^SLICE FAIL$$' $(CHECK_BUILD)/slices_column_resized.txt

@@ -28,7 +28,7 @@ run_step() {
 # TILE
 # A sign-off verdict of FAIL stops nothing, but a layout that does not reach its GDS stops the levels above.
 run_step tile-layout make --no-print-directory tile-final tile-views || exit 1
-run_step tile-checks make --no-print-directory tile-final-checks
+run_step tile-checks make --no-print-directory tile-final-checks tile-slices-broken
 run_step tile-signoff signoff run signoff/obt_tile.toml -j "$signoff_jobs"
 
 # TOP
