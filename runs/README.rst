@@ -23,6 +23,7 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
 06    top, M7 held back at result end   GDS              +9.0      0         +8.9   0           1      n/a
 06    top, M6 pairs clear, ECO          GDS              +29.0     0         +10.1  0           0      172,529 die
 07    top, whole sign-off               GDS, sign-off    +2.8      0         +9.4   0           0      172,529 die
+08    tile, routed-layout ECO           GDS, slack only  +13.8     0         +13.4  0           0      9,547 die
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
