@@ -16,7 +16,8 @@ TILE_RTL ?= rtl/obt_pkg.sv $(filter-out rtl/obt_pkg.sv $(TOP_ONLY_UNITS:%=rtl/%.
     $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/obt_*.sv))))
 TILE_SDC := constraints/obt_tile.sdc
 TILE_FLOW := flow/tile
-TILE_HOOKS := $(filter-out %/image.tcl %/views.tcl,$(sort $(wildcard $(PROJECT_ROOT)/$(TILE_FLOW)/*.tcl)))
+TILE_HOOKS := $(filter-out %/image.tcl %/views.tcl,$(sort $(wildcard $(PROJECT_ROOT)/$(TILE_FLOW)/*.tcl))) \
+    $(PROJECT_ROOT)/tools/tile_eco.tcl
 
 # OUTPUTS
 TILE_BUILD := $(PROJECT_ROOT)/build/flow_tile
@@ -96,6 +97,7 @@ $(TILE_BUILD)/obt_tile.route.def: $(TILE_BUILD)/obt_tile.place.def
 	grep -h "Total wirelength\|Number of violations\|total drv\|Elapsed" $(TILE_LOGS)/5_*.log $(TILE_LOGS)/6_*.log \
 	    >> $(TILE_BUILD)/obt_tile.route_summary.txt
 	cp $(TILE_REPORTS)/cts_clock.rpt $(TILE_BUILD)/obt_tile.cts_clock.rpt
+	cp $(TILE_REPORTS)/eco.rpt $(TILE_BUILD)/obt_tile.eco.rpt
 	cp $(TILE_REPORTS)/final_timing.rpt $(TILE_BUILD)/obt_tile.final_timing.rpt
 	cp $(TILE_RESULTS)/6_final.def $@
 
@@ -108,10 +110,14 @@ $(TILE_FINAL)/obt_tile.def: $(TILE_BUILD)/obt_tile.route.def
 	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/obt_tile.v
 	cp $(TILE_RESULTS)/6_final.def $@
 
+# The slice report is kept beside the final DEF for the hand-off only when it passes.
 tile-final-checks: $(TILE_FINAL)/obt_tile.def
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $< --config $(PROJECT_ROOT)/$(TILE_FLOW)/config.mk \
 	    --sites $(TILE_BUILD)/obt_tile.slice_sites.tsv
-	python3 $(PROJECT_ROOT)/scripts/slice_report.py --def $< --sites $(TILE_BUILD)/obt_tile.slice_sites.tsv
+	rm -f $(TILE_FINAL)/obt_tile.slices.rpt
+	python3 $(PROJECT_ROOT)/scripts/slice_report.py --def $< --sites $(TILE_BUILD)/obt_tile.slice_sites.tsv \
+	    > $(TILE_FINAL)/obt_tile.slices.rpt.new; status=$$?; cat $(TILE_FINAL)/obt_tile.slices.rpt.new; \
+	    [ $$status -eq 0 ] && mv $(TILE_FINAL)/obt_tile.slices.rpt.new $(TILE_FINAL)/obt_tile.slices.rpt
 
 # VIEWS FOR THE TOP
 # Each corner is written in a session of its own: with several corners loaded, the fast model takes the slow
