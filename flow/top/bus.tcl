@@ -80,6 +80,7 @@ fence ray_bus $centre [list $centre_x $centre_y [expr {$centre_x + $centre_width
 # are fixed there. Left to the placer, a near column's repeaters were drawn 60 um sideways towards their
 # driver, and the wire to the pins grew to 48 fF.
 proc place_at_pins {block insts targets box dbu from_top} {
+    set row_count 12
     lassign [lmap value $box { expr {round($value * $dbu)} }] low_x low_y high_x high_y
     set rows {}
     foreach row [$block getRows] {
@@ -89,7 +90,6 @@ proc place_at_pins {block insts targets box dbu from_top} {
         }
     }
     set rows [lsort -integer -index 0 {*}[expr {$from_top ? "-decreasing" : ""}] $rows]
-    set row_count 12
     if {[llength $rows] < $row_count} {
         error "bus.tcl: a repeater band holds [llength $rows] rows, fewer than $row_count"
     }
@@ -131,13 +131,13 @@ proc place_at_pins {block insts targets box dbu from_top} {
 
 # COLUMN REPEATERS
 # Every bus wire gets one repeater a tile column at the spine's edge, above that column's pins, so that
-# the column's two tiles hang straight below it on M7. The near column's repeater also drives the far
-# column's, one column pitch along the same rows, so the spine's only long horizontal run is that straight
-# stretch. Left to itself, the global router joined the two columns of a group through the row channels,
-# which then overflowed. With only the far column buffered, the near column hung on the copy's own wire,
-# which ran up to 390 um with both columns' tiles on it and reached a slew of 949 ps. With the dispatch
-# copy driving both repeaters, that run still wandered through the crowded spine to about 280 um. No
-# unbuffered run is now longer than the lengths that the plan derives for 320 ps at SS.
+# the column's two tiles hang straight below it on M7, and the spine carries the only horizontal run, from
+# the dispatch copy's launch inverter to the two repeaters. Left to itself, the global router joined the
+# two columns of a group through the row channels, which then overflowed. With only the far column
+# buffered, the near column hung on the copy's own wire, which ran up to 390 um with both columns' tiles on
+# it and reached a slew of 949 ps. A chain from the near column's repeater to the far one crowded both
+# columns' wires into the rows at the spine's edge, and the global router led them about 2.5 times their
+# length. No run is now longer than the lengths that the plan derives for 320 ps at SS.
 # The repeaters and both halves of every bus wire are dont_touch. Otherwise the timing-driven
 # placement keeps them but strings about eight buffers of its own along every wire, because its
 # estimate leads each wire around the tiles, whose lower layers are closed to it.
@@ -166,15 +166,9 @@ dict for {net_name net_loads} $loads {
         lassign $load arm column iterm
         dict lappend columns [list $arm $column] $iterm
     }
-    # The far column's repeater comes first, and the near column's then drives it along the band.
-    set order [lsort -real -decreasing -index 1 [lmap key [dict keys $columns] {
-        list $key [expr {abs([lindex $key 1] * $pitch_x - $notch_x)}] }]]
     set buffers {}
-    set chained {}
-    foreach item $order {
-        set key [lindex $item 0]
+    dict for {key iterms} $columns {
         lassign $key arm column
-        set iterms [dict get $columns $key]
         set sum 0.0
         foreach iterm $iterms {
             lassign [$iterm getAvgXY] found pin_x pin_y
@@ -182,10 +176,8 @@ dict for {net_name net_loads} $loads {
         }
         set x [expr {$sum / [llength $iterms]}]
         set y [expr {$arm eq "south" ? [dict get $geometry spine_low] + 1.5 : [dict get $geometry spine_high] - 1.5}]
-        set pins [concat [lmap iterm $iterms { sta::find_pin [$iterm getName] }] $chained]
-        set buffer [insert_buffer -buffer_cell $repeater -load_pins $pins \
+        set buffer [insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $iterms { sta::find_pin [$iterm getName] }] \
             -location [list $x $y] -buffer_name bus_${arm}_${column} -net_name bus_${arm}_${column}]
-        set chained [get_pins -of_objects $buffer -filter "direction == input"]
         lappend buffers $buffer
         set inst [$block findInst [get_full_name $buffer]]
         dict lappend repeaters [list $arm $column] $inst
@@ -196,20 +188,20 @@ dict for {net_name net_loads} $loads {
         set_dont_touch $buffer
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
     }
-    lappend drivers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $chained] -filter "direction == output"]]
+    lappend drivers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [lindex $buffers 0] -filter "direction == input"]] -filter "direction == output"]]
 }
 
 # LAUNCH DRIVERS
 # Repair cannot size the driver of a dont_touch net, so synthesis's inverters (down to INVx1) are raised
-# to a size that drives the run from the dispatch copy to the near column's repeater.
-set launch INVx6_ASAP7_75t_R
+# to a size that drives the spine run to both repeaters.
+set launch INVx11_ASAP7_75t_R
 set resized 0
 foreach driver $drivers {
     set cell [get_lib_cells -of_objects $driver]
     if {![string match INVx* [get_name $cell]]} {
         error "bus.tcl: the node bus driver [get_full_name $driver] is a [get_name $cell], not an inverter"
     }
-    if {[regexp {INVx(\d+)_} [get_name $cell] -> size] && $size < 6} {
+    if {[regexp {INVx(\d+)_} [get_name $cell] -> size] && $size < 11} {
         replace_cell $driver $launch
         incr resized
     }
@@ -239,18 +231,22 @@ dict for {key insts} $repeaters {
         [expr {$arm eq "west"}]
 }
 
-# The dispatch copy of each group lies just inside its near column's repeater band, two rows apart.
+# DISPATCH BANDS
+# The dispatch copy of each group lies just inside its near column's repeater band, two rows apart. Its
+# launch inverters were also tried fixed halfway between their two repeaters, in a band of their own. That
+# shortened the runs, but it stacked three runs a wire into the same few rows, and the global route's
+# horizontal overflow grew a hundredfold.
 dict for {group insts} $groups {
     set group_sites [lrange $sites [expr {4 * $group}] [expr {4 * $group + 3}]]
     set height [snap_up [expr {[cell_area $insts $dbu] / $tile_width / $band_density}] $row_height]
     set box_x [near_column_x $group_sites $notch_x]
     set column [expr {int(round($box_x / $pitch_x))}]
-    if {[lindex $group_sites 0 2] eq "R0"} {
-        set inner [dict get $band_top [list south $column]]
-        set box_y [expr {[dict get $geometry spine_low] + $band_clearance + $inner + 2 * $row_height}]
+    set arm [expr {[lindex $group_sites 0 2] eq "R0" ? "south" : "west"}]
+    set inner [expr {[dict get $band_top [list $arm $column]] + 2 * $row_height}]
+    if {$arm eq "south"} {
+        set box_y [expr {[dict get $geometry spine_low] + $band_clearance + $inner}]
     } else {
-        set inner [dict get $band_top [list west $column]]
-        set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $inner - 2 * $row_height - $height}]
+        set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $inner - $height}]
     }
     fence dispatch_$group $insts [list $box_x $box_y [expr {$box_x + $tile_width}] [expr {$box_y + $height}]] $dbu
 }
