@@ -2,15 +2,15 @@ name,figure,value
 obt_tile,bench_latency_cycles,33
 obt_tile,bench_node_tests_per_kcycle,1500
 obt_tile,bench_random_pairing_per_kcycle,1500
-obt_tile,cell_area_um2,6547.92
+obt_tile,cell_area_um2,6524.59
 obt_tile,core_area_um2,9124.46
 obt_tile,die_area_um2,9547.2
 obt_tile,excepted_endpoints,0
 obt_tile,exceptions,2
-obt_tile,hold_slack_ns,0.00516
+obt_tile,hold_slack_ns,0.016678
 obt_tile,period_ns,0.889
-obt_tile,power_mw,11.3486
-obt_tile,setup_slack_ns,0.013821
-obt_tile,synth_cells,30456
+obt_tile,power_mw,11.3762
+obt_tile,setup_slack_ns,0.012606
+obt_tile,synth_cells,30367
 obt_tile,timed_endpoints,32650
-obt_tile,wire_length_um,204094
+obt_tile,wire_length_um,204970
