@@ -48,10 +48,17 @@ if {[llength $gap_centres] < 8} {
     error "the tile's node bus pins leave [llength $gap_centres] supply gaps, too few for the M7 straps"
 }
 
-set m7_width 0.160
-set m7_spacing 0.072
-set m7_pair [expr {2 * $m7_width + $m7_spacing}]
-set m7_centres [lmap centre $gap_centres { expr {$centre - $m7_pair / 2 + $m7_width / 2} }]
+# Each net's strap is two single tracks, VDD on the second and third of the gap's nine free tracks and VSS
+# on the seventh and eighth, so five tracks stay open. Over a near tile the bus wires fill every track
+# between the gaps, and those that must leave their track find room there. With 0.16 um straps the gaps
+# were closed, the wires spilled over the result pins instead, and detailed routing stopped at 6,659
+# shorts on M7. A pair of single tracks gave the tiles' stacks one cut each and the far tiles 2% drop.
+set m7_width 0.032
+set m7_spacing [expr {5 * $m7_track_pitch - $m7_width}]
+set m7_centres {}
+foreach centre $gap_centres {
+    lappend m7_centres [expr {$centre - 3 * $m7_track_pitch}] [expr {$centre - 2 * $m7_track_pitch}]
+}
 set channel_width 0.544
 set channel_spacing 1.5
 set channel_centre [expr {$tile_width + $::top_channel / 2 - ($channel_width + $channel_spacing) / 2}]
@@ -73,6 +80,11 @@ foreach centre $m7_centres {
 }
 add_pdn_stripe -grid top -layer M7 -width $channel_width -spacing $channel_spacing -pitch $column_pitch \
     -offset $channel_centre
+# Beyond the result pins the tile leaves about 8 um free for the far tile's result wires, and its last
+# 1.6 um carry one more pair over every tile.
+set end_spacing 0.5
+set end_centre [expr {$tile_width - 0.3 - 2 * $channel_width - $end_spacing + $channel_width / 2}]
+add_pdn_stripe -grid top -layer M7 -width $channel_width -spacing $end_spacing -pitch $column_pitch -offset $end_centre
 # The intake strip lies between the west arm's last channel pair and the notch, and its registers drew
 # their current over 17 um of M6, so it gets a pair of its own at three quarters of its width.
 set geometry [top_geometry $tile_width [expr {[$tile getHeight] / double($dbu)}]]
@@ -80,7 +92,7 @@ set intake_centre [expr {[dict get $geometry west_width] + 0.75 * $::top_strip -
 add_pdn_stripe -grid top -layer M7 -width $channel_width -spacing $channel_spacing -pitch [dict get $geometry width] \
     -offset $intake_centre
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 16.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
