@@ -125,12 +125,13 @@ top-all: top-synth top-place top-defs top-probe top-picture
 TOP_IR_ODB ?= $(lastword $(sort $(wildcard $(TOP_RESULTS)/[3-6]_*.odb)))
 TOP_IR_POWER ?= $(TOP_ROOT)/build/signoff/obt_top/power/instances.tsv
 TOP_IR_TILE_WATTS ?= 0.01135
+TOP_IR_BUMP ?= 4.0
 
 top-ir-probe:
 	rm -rf $(TOP_WORK)/ir_probe && mkdir -p $(TOP_WORK)/ir_probe
 	for net in VDD VSS; do \
 		volts=$$( [ $$net = VDD ] && echo 0.7 || echo 0 ); \
-		python3 $(TOP_ROOT)/scripts/bump_points.py --config $(TOP_ROOT)/signoff/obt_top.toml --net $$net --size 1.6 \
+		python3 $(TOP_ROOT)/scripts/bump_points.py --config $(TOP_ROOT)/signoff/obt_top.toml --net $$net --size $(TOP_IR_BUMP) \
 			--volts $$volts > $(TOP_WORK)/ir_probe/$$net.vsrc || exit 1; \
 	done
 	IR_PDN=$(TOP_IR_PDN) IR_ODB=$(TOP_IR_ODB) IR_POWER=$(TOP_IR_POWER) IR_TILE_WATTS=$(TOP_IR_TILE_WATTS) IR_OUT=$(TOP_WORK)/ir_probe \
