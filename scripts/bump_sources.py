@@ -169,8 +169,8 @@ def tile_feed(vias, tiles, size, pin_layer):
                 points.add((dx, dy))
             if not points:
                 fail(f"no {net} via lands on the {pin_layer} pins of the tile at ({x0}, {y0})")
-            if feed.setdefault(net, points) != points:
-                fail(f"the {net} vias on the tile at ({x0}, {y0}) differ from those on the first tile")
+            # A tile under a strap of the intake strip has stacks beyond the others; the least-fed tile counts.
+            feed[net] = feed[net] & points if net in feed else points
     return feed
 
 
