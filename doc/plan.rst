@@ -394,7 +394,8 @@ The sustained workload draws about 190 mW (run 07): 11.4 mW in each tile
 and 42 mW in the top's cells, 270 mA on each net at 0.7 V. The top's share
 of the 3% rail budget is 2% (14 mV) and the tile's 1% (7 mV). Both nets are
 fed from bumps at a 40 um pitch, each net's bumps on its own M9 straps and
-the two arrays staggered, 1.6 um pads, about 2.6 mA a bump.
+the two arrays staggered. A pad is taken as a square as wide as the M9
+strap it sits on (4 um), and carries about 2.6 mA.
 
 The current is far from even. A tile draws 1.2 uW/um2, while the dispatch
 copies and their logic draw up to 18 uW/um2 over a 5.4 um square (0.5 mW).
@@ -405,27 +406,45 @@ straps between M6 straps 10.8 um apart, 7 mV along M7 between M8 straps
 12 um apart, 4 mV along M8 to the M9 straps and 2 mV in the rails and the
 via stacks. The grid therefore closes each level's pitch:
 
-=====  ===============  ==============  ===========================================
-layer  width            pitch per net   where and why
-=====  ===============  ==============  ===========================================
-M1-M2  rails            every row       cells
-M5     0.12 um pair     2.7 um          everywhere; halves the rails' run and M5's
-M6     0.288 um pair    5.4 um          outside the tiles; quarters M5's drop
-M7     0.16 um pair     one in each     the tile's 14 bus gaps (5.7 um apart),
-                        bus gap         over the tiles and the spine: stacks onto
-                                        every tile stripe, and the spine's M7
-M7     0.544 um pair    one a column    each vertical channel and the intake strip
-M8     1.6 um pair      6.0 um          outside the tiles; halves M7's run
-M8     0.288 um         5.4 um          over each tile M6 stripe, same net
-M9     1.6 um           40 um           bump straps
-=====  ===============  ==============  ===========================================
+=====  ===================  ==============  ======================================
+layer  width                pitch per net   where and why
+=====  ===================  ==============  ======================================
+M1-M2  rails                every row       cells
+M5     0.12 um pair         2.7 um          everywhere; halves the rails' run
+                                            and M5's own drop
+M6     0.288 um pair        5.4 um          outside the tiles; quarters M5's drop
+M7     two 0.032 um tracks  one in each     the tile's 14 bus gaps (5.7 um
+                            bus gap         apart) over the tiles and the spine:
+                                            stacks onto every tile stripe
+M7     0.544 um pair        one a column    each vertical channel, each tile's
+                                            free result end, the intake strip
+M8     1.6 um pair          6.0 um          outside the tiles; halves M7's run
+M8     0.288 um             5.4 um          over each tile M6 stripe, same net
+M9     4.0 um               40 um           bump straps
+=====  ===================  ==============  ======================================
+
+A gap strap is two single tracks a net, so five of the gap's nine free
+tracks stay open for bus wires that must leave their own track over a near
+tile. With 0.16 um straps the gaps were closed, and detailed routing stopped
+at 6,659 shorts on M7.
 
 The IR probe of the placed layout (``make top-ir-probe``, the cells at the
-powers of run 07) read 8.9% on the first pass's grid (sign-off read 8.2%
-there), 2.7% with the gap straps and denser M6 and M8, and 1.6% with M5 at
-2.7 um and the intake pair. Fed only where the top's straps cross its
-stripes, the tile drops 0.32% of its own, against 1.97% when it was fed at
-its ends.
+powers of run 07 and the tiles at 11.35 mW) read, worst of the two nets:
+
+=========================================================  ========
+grid                                                       drop
+=========================================================  ========
+first pass (sign-off read 8.2% VDD, 8.7% VSS)              9.3%
+M7 in every bus gap, M6 and M8 as first                    3.5%
+M6 at 5.4 um, M8 at 6 um                                   2.7%
+M5 at 2.7 um, intake pair                                  1.6%
+gap straps as single tracks, end pairs                     2.0%
+M9 at 4 um                                                 1.25%
+=========================================================  ========
+
+The probe reads about 7% above sign-off on the first pass's layout. Fed
+only where the top's straps cross its stripes, the tile drops 0.32% of its
+own, against 1.97% when it was fed at its ends.
 
 
 Port budgets
