@@ -53,6 +53,8 @@ if {[llength $gap_centres] < 8} {
 # between the gaps, and those that must leave their track find room there. With 0.16 um straps the gaps
 # were closed, the wires spilled over the result pins instead, and detailed routing stopped at 6,659
 # shorts on M7. A pair of single tracks gave the tiles' stacks one cut each and the far tiles 2% drop.
+# A further pair over each tile's free result end left three bus wires a column pair without a track, and
+# detailed routing stopped at 575 shorts there.
 set m7_width 0.032
 set m7_spacing [expr {5 * $m7_track_pitch - $m7_width}]
 set m7_centres {}
@@ -80,11 +82,6 @@ foreach centre $m7_centres {
 }
 add_pdn_stripe -grid top -layer M7 -width $channel_width -spacing $channel_spacing -pitch $column_pitch \
     -offset $channel_centre
-# Beyond the result pins the tile leaves about 8 um free for the far tile's result wires, and its last
-# 1.6 um carry one more pair over every tile.
-set end_spacing 0.5
-set end_centre [expr {$tile_width - 0.3 - 2 * $channel_width - $end_spacing + $channel_width / 2}]
-add_pdn_stripe -grid top -layer M7 -width $channel_width -spacing $end_spacing -pitch $column_pitch -offset $end_centre
 # The intake strip lies between the west arm's last channel pair and the notch, and its registers drew
 # their current over 17 um of M6, so it gets a pair of its own at three quarters of its width.
 set geometry [top_geometry $tile_width [expr {[$tile getHeight] / double($dbu)}]]
