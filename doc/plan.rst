@@ -416,8 +416,8 @@ M6     0.288 um pair        5.4 um          outside the tiles; quarters M5's dro
 M7     two 0.032 um tracks  one in each     the tile's 14 bus gaps (5.7 um
                             bus gap         apart) over the tiles and the spine:
                                             stacks onto every tile stripe
-M7     0.544 um pair        one a column    each vertical channel, each tile's
-                                            free result end, the intake strip
+M7     0.544 um pair        one a column    each vertical channel and the intake
+                                            strip
 M8     1.6 um pair          6.0 um          outside the tiles; halves M7's run
 M8     0.288 um             5.4 um          over each tile M6 stripe, same net
 M9     4.0 um               40 um           bump straps
@@ -438,7 +438,7 @@ first pass (sign-off read 8.2% VDD, 8.7% VSS)              9.3%
 M7 in every bus gap, M6 and M8 as first                    3.5%
 M6 at 5.4 um, M8 at 6 um                                   2.7%
 M5 at 2.7 um, intake pair                                  1.6%
-gap straps as single tracks, end pairs                     2.0%
+gap straps as two single tracks, end pairs                 2.0%
 M9 at 4 um                                                 1.25%
 =========================================================  ========
 
