@@ -37,8 +37,32 @@ proc eco_slack {report label} {
 # FUNC
 eco_constraints func $extraction
 eco_slack $report "func before the ECO"
+
+# SLEW OF THE NODE BUS
+# The bus and column repeater wires are dont_touch from placement on, so that the placer and the first
+# repairs cannot string their own buffers along them. Those whose slew still misses on the routed
+# wires, where the global router led a spine run round the crowded rows, are let go here, so that the
+# repair below may buffer them, and only them.
+with_output_to_variable slews { report_check_types -max_slew -violators }
+set violators [open $::env(REPORTS_DIR)/eco_slew.rpt w]
+puts $violators $slews
+close $violators
+set opened 0
+foreach line [split $slews \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    unset_dont_touch $net
+    incr opened
+}
+set file [open $report a]
+puts $file "slew: $opened pins over their limit on dont_touch wires, their nets let go for the repair\n"
+close $file
+# The slew repair aims 10% under the limit, because its own estimate of a rerouted spine run reads low:
+# aimed at the limit, 28 pins were still up to 12 ps over it after extraction.
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args $extraction -route_args [list -droute_end_iter 64]
+    -extract_args $extraction -route_args [list -droute_end_iter 64] -design_args [list -slew_margin 10]
 eco_constraints func $extraction
 eco_slack $report "func after the ECO"
 
