@@ -135,6 +135,11 @@ channels can take them. That plan also takes the far tiles' result wires off
 the near tiles' M7, which the top's router now keeps off by a routing margin
 (``flow/top/tile_routing.tcl``). Both need the tile laid out again.
 
+The tile was laid out again with 14 gaps of ten M7 tracks in its node bus
+pins, and the top runs a VDD and a VSS strap in each gap over the whole die.
+Fed only there, the tile drops 0.32% (2.2 mV) in sign-off's ``ir`` run on
+``obt_tile_endfeed``, and the side pins stayed on the north edge (see C2 below).
+
 Review of the first full pass
 -----------------------------
 
@@ -182,3 +187,32 @@ Two more corrections were closed in the same pass.
   low, and all five of its runs fail on the bad input
   ``scan_out_func.patch``. The tile's constraints budget ``scan_out`` in func
   and carry no such exception.
+
+The serious cases and C4 were closed at their causes in the closure pass
+(run 10):
+
+===== ======== ========================================== ========================================== ==========================================
+#     severity failing case                               fix                                        test or run
+===== ======== ========================================== ========================================== ==========================================
+C1    serious  Bus slew 949 ps at SS and 927 ps at FF,    A repeater fixed at the spine edge over    Global-route estimates and the routed
+               set by the wire.                           each column's pins, so each column's two   layout's own timing in run 10 (2,018 pins
+                                                          tiles hang on 100 um of M7; launch         and 949 ps on the first pass, 28 pins
+                                                          inverters of at least x11; the longest     and 333 ps after the layout's ECO);
+                                                          run per layer for 320 ps derived in the    sign-off ``electrical`` in run 10.
+                                                          plan; the ECO lets go the bus wires that
+                                                          still miss after routing so that repair
+                                                          can buffer them.
+C2    serious  Side pins of the far tiles put on a side   No side pins: every pin stays on the north ``top-final-checks`` (pin sides, channels,
+               edge would land on the die's boundary at   edge at the M7 pitch, and about 8 um stay  notch clear) and the routed top with 0
+               the outer columns.                         free at the east end, over which the far   router faults in run 10.
+                                                          tile's result wires pass the near tile.
+                                                          M7 is cut for the global route only over
+                                                          the result pins.
+C4    minor    One delay cell at each ``scan_in`` gives   Every input but ``clk`` meets a kept       Sign-off ``slack`` and ``electrical``
+               29 ps at FF against 30.5 ps; four of the   ``BUFx4f``; two ``HB4xp67`` follow each    (``port_buffers``) in run 10, and the
+               fourteen unbuffered inputs are ray ports.  ``scan_in`` buffer. The flow's +10 ps      flow-to-sign-off comparison
+               The flow read +10 ps where sign-off read   came from reading shift on top of func,    (``make flow-timing-tile flow-timing-top``).
+               -46 ps.                                    which kept func's case analysis on
+                                                          ``scan_in``; the ECO now takes the other
+                                                          mode's case analysis and exceptions back.
+===== ======== ========================================== ========================================== ==========================================
