@@ -137,7 +137,7 @@ the near tiles' M7, which the top's router now keeps off by a routing margin
 
 The tile was laid out again with 14 gaps of ten M7 tracks in its node bus
 pins, and the top runs a VDD and a VSS strap in each gap over the whole die.
-Fed only there, the tile drops 0.32% (2.2 mV) in sign-off's ``ir`` run on
+Fed only there, the tile drops 0.47% (3.3 mV) in sign-off's ``ir`` run on
 ``obt_tile_endfeed``, and the side pins stayed on the north edge (see C2 below).
 
 Review of the first full pass

@@ -443,8 +443,9 @@ M9 at 4 um                                                 1.25%
 =========================================================  ========
 
 The probe reads about 7% above sign-off on the first pass's layout. Fed
-only where the top's straps cross its stripes, the tile drops 0.32% of its
-own, against 1.97% when it was fed at its ends.
+only where the top's straps cross its stripes, the tile drops 0.47% of its
+own on the final grid (0.32% with 0.16 um gap straps), against 1.97% when
+it was fed at its ends.
 
 
 Port budgets

@@ -35,8 +35,9 @@ M9 4.0 um wide                                              8.7       8.2
 The hot spots were the dispatch copies (up to 18 uW/um2) and the intake
 strip, whose registers drew their current over 17 um of M6 to the nearest M7
 pair. The plan's section on the power grid derives the pitches. With the
-top's straps in every bus gap the tile fed only there drops 0.32% (sign-off
-``ir`` on ``obt_tile_endfeed``), against 1.97% when it was fed at its ends.
+top's straps in every bus gap the tile fed only there drops 0.47% on the
+final grid (sign-off ``ir`` on ``obt_tile_endfeed``; 0.32% with 0.16 um gap
+straps), against 1.97% when it was fed at its ends.
 
 Node bus slew
 -------------
