@@ -32,6 +32,15 @@ proc fence {name insts box dbu} {
         [expr {$high_x - $low_x}] [expr {$high_y - $low_y}] $low_x $low_y]
 }
 
+proc mean_x {iterms dbu} {
+    set sum 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set sum [expr {$sum + $pin_x / double($dbu)}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+
 proc near_column_x {group_sites notch_x} {
     set best {}
     foreach site $group_sites {
@@ -169,12 +178,7 @@ dict for {net_name net_loads} $loads {
     set buffers {}
     dict for {key iterms} $columns {
         lassign $key arm column
-        set sum 0.0
-        foreach iterm $iterms {
-            lassign [$iterm getAvgXY] found pin_x pin_y
-            set sum [expr {$sum + $pin_x / double($dbu)}]
-        }
-        set x [expr {$sum / [llength $iterms]}]
+        set x [mean_x $iterms $dbu]
         set y [expr {$arm eq "south" ? [dict get $geometry spine_low] + 1.5 : [dict get $geometry spine_high] - 1.5}]
         set buffer [insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $iterms { sta::find_pin [$iterm getName] }] \
             -location [list $x $y] -buffer_name bus_${arm}_${column} -net_name bus_${arm}_${column}]
@@ -295,12 +299,7 @@ dict for {net_name net_loads} $ray_loads {
     }
     dict for {key iterms} $columns {
         lassign $key arm column
-        set sum 0.0
-        foreach iterm $iterms {
-            lassign [$iterm getAvgXY] found pin_x pin_y
-            set sum [expr {$sum + $pin_x / double($dbu)}]
-        }
-        set x [expr {$sum / [llength $iterms]}]
+        set x [mean_x $iterms $dbu]
         set y [expr {$arm eq "south" ? [dict get $geometry spine_low] + $band_clearance + 0.5 : [dict get $geometry spine_high] - $band_clearance - 0.5}]
         set buffer [insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $iterms { sta::find_pin [$iterm getName] }] \
             -location [list $x $y] -buffer_name ray_${arm}_${column} -net_name ray_${arm}_${column}]
