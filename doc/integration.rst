@@ -31,10 +31,12 @@ The block has no cells, wires or pins in the notch. Its pins on the notch
 edges end 0.1 um inside the die. The block's signals use M1 to M7, and M8
 and M9 carry its supply.
 
-The abstract does not show the notch yet (run 09): it is the bounding box,
-with an obstruction over the whole box on every layer. The chip must cut
-the notch out of the abstract (an ``OVERLAP`` polygon of the L and the
-obstructions trimmed to it) before it places the cache there.
+The abstract gives the L as an ``OVERLAP`` polygon, and its obstructions
+and pins are cut to the L, so the notch is free on every layer. The ASAP7
+technology LEF declares no ``OVERLAP`` layer, so a reader that drops the
+polygon sees the SIZE box, with the notch still free of obstructions.
+``make lef-check`` checks the outline, the notch, the pin edges and bit
+order and the supply pins of the abstract against the floorplan.
 
 Pins
 ----
@@ -98,7 +100,9 @@ Clock
 with 30 ps of setup and 8 ps of hold uncertainty and cell and net derates of
 0.95 (early) and 1.05 (late). Its tree reaches the tiles and the top's
 registers from the pin at the notch's inner corner. The views state the
-tree from the pin (run 09):
+tree from the pin. The figures are those of the first pass's layout (run 09)
+and were not measured again on the closure pass's layout, whose tree is
+built the same way:
 
 =====  ===============  ===================  ========================
 view   clk slew         insertion, min-max   mean arrival of budgets
@@ -143,7 +147,7 @@ ports                                                     dir  func max   func m
 Power
 -----
 
-``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide at a 40 um pitch, with
+``VDD`` and ``VSS`` are the M9 straps, 4.0 um wide at a 40 um pitch, with
 ``VDD`` centred on x = 30 + 40k um and ``VSS`` on x = 10 + 40k um. West of
 the notch they run the full height, east of it up to y = 280.61 um. A few
 shorter straps of each net lie over the channels between tiles. The supply
@@ -151,21 +155,20 @@ is 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
 
 The block's IR analysis feeds each net from bumps at a 40 um pitch on its
 M9 straps, ``VDD`` at (30 + 40i, 30 + 40j) um and ``VSS`` at
-(10 + 40i, 10 + 40j) um, each bump as one point with no pad area. The chip
-should place its bumps on this grid or a denser one.
+(10 + 40i, 10 + 40j) um, each bump a 4 um square pad as wide as its strap,
+107 a net. The chip should place its bumps on this grid or a denser one.
 
 The 3% rail limit covers the drop from the bumps to the cells. The block
 shares it out as 1% inside a tile and 2% in the top's grid (``ir-check`` and
 the top's sign-off limits), so it takes the whole limit and leaves no share
-to the chip's side of the bumps. The block is over its own shares today
-(run 07):
+to the chip's side of the bumps. The block meets its shares (run 10):
 
 ======================================  =========  ==========================
 drop                                    limit      measured
 ======================================  =========  ==========================
-top, bumps at 40 um                     2%         8.2% VDD, 8.7% VSS
-tile, fed at the top's via stacks       1%         1.97% VDD, 1.92% VSS
-tile and top together                   3%         3.7 to 5.7% (four tiles)
+top, bumps at 40 um                     2%         1.24% VDD, 1.52% VSS
+tile, fed at the top's via stacks       1%         0.47%
+tile and top together                   3%         0.99 to 1.33% (all tiles)
 ======================================  =========  ==========================
 
 Reset and first access
@@ -247,20 +250,12 @@ those differences, some of them optimistic.
 Known limits and open items
 ---------------------------
 
-The block is not signed off. Its open items (run 07, run 09):
+The block is not signed off. Its open items (run 10; ``signoff/pending``
+holds each with its figure):
 
-* The abstract lacks the notch, its supply pins include the cut ends of the
-  M1, M2, M6 and M8 wires at the die edge, and the M9 straps reach 9 nm past
-  the die at both ends.
-* The IR drop is over every share (Power).
-* The ``scan_in`` paths miss hold in shift by 46.4 ps at SS (9 endpoints,
-  sign-off) and 51.4 ps in flat timing. Until the block has its delay cells,
-  the chip must delay ``scan_in`` by at least that much at SS.
-* 14 inputs (``ray_valid``, ``ray_config``, ``ray_tag[5]``, ``ray_tag[6]``
-  and ten ``scan_in`` ports) meet logic with no buffer. Their pin
-  capacitance in the views includes that logic.
-* 2,018 internal pins exceed the 320 ps slew limit at SS, up to 949 ps, on
-  the node bus and column repeater wires.
+* Ten internal pins exceed their slew limit at SS, none at TT or FF: nine
+  ``cfg_miss`` inputs of far tiles against the tile view's own limits of
+  240 to 280 ps (worst 289.8 ps against 276.9 ps) and one node bus repeater
+  input at 325.3 ps against 320 ps.
 * The views are function mode only, were written from the flow's
   parasitics, and the TT view was not compared with flat timing.
-* The top has no sign-off record row yet.
