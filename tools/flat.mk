@@ -170,7 +170,7 @@ flow_timing_sessions = rm -rf $(FLOW_TIMING_WORK)/$(1) && mkdir -p $(FLOW_TIMING
 	for mode in $(FLAT_MODES); do for corner in $(FLOW_TIMING_CORNERS); do \
 	    cd $(FLAT_ROOT) && SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner PLATFORM_DIR=$(FLAT_PLATFORM) \
 	    TIMING_ODB=$(2)/6_final.odb TIMING_SPEF=$(2)/6_final.spef TIMING_SDC=$(3) TIMING_MACRO_LIBS="$(4)" \
-	    TIMING_OUT=$(FLOW_TIMING_WORK)/$(1)/$${mode}_$${corner}.tsv \
+	    TIMING_OUT=$(FLOW_TIMING_WORK)/$(1)/$${mode}_$${corner}.tsv TIMING_SDC_OUT=$(FLOW_TIMING_WORK)/$(1)/$${mode}_$${corner}.sdc \
 	    $(FLAT_LAYPNR) -threads $(FLAT_THREADS) -exit -no_splash flow/common/mode_timing.tcl \
 	        > $(FLOW_TIMING_WORK)/$(1)/$${mode}_$${corner}.log 2>&1 \
 	        || { tail -5 $(FLOW_TIMING_WORK)/$(1)/$${mode}_$${corner}.log; exit 1; }; \

@@ -138,3 +138,13 @@ top-ir-probe:
 		IR_VSRC_VDD=$(TOP_WORK)/ir_probe/VDD.vsrc IR_VSRC_VSS=$(TOP_WORK)/ir_probe/VSS.vsrc \
 		laypnr -threads $(TOP_PNR_THREADS) -exit -no_splash $(TOP_ROOT)/flow/top/ir_probe.tcl > $(TOP_WORK)/ir_probe/probe.log 2>&1
 	grep -A8 "IR report" $(TOP_WORK)/ir_probe/probe.log | grep "Net\|Worstcase\|Percentage"
+
+# NETLISTS WITH SUPPLY PINS
+# For the hand-off, beside the flow's netlists without them.
+pg-netlists:
+	LAYOUT_ODB=$(TOP_ROOT)/build/flow_tile/orfs/results/asap7/obt_tile/base/6_final.odb \
+	LAYOUT_NETLIST=$(TOP_ROOT)/build/flow_tile/final/obt_tile.pg.v \
+		laypnr -exit -no_init -threads 1 $(TOP_ROOT)/tools/pg_netlist.tcl > $(TOP_ROOT)/build/flow_tile/final/pg_netlist.log 2>&1
+	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_NETLIST=$(TOP_WORK)/final/obt_top.pg.v \
+		laypnr -exit -no_init -threads 1 $(TOP_ROOT)/tools/pg_netlist.tcl > $(TOP_WORK)/final/pg_netlist.log 2>&1
+	grep -c "\.VDD(VDD)" $(TOP_WORK)/final/obt_top.pg.v $(TOP_ROOT)/build/flow_tile/final/obt_tile.pg.v
