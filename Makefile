@@ -96,8 +96,15 @@ top-final-checks:
 # slice report, which tile-final-checks keeps only when it passes.
 HANDOFF := build/handoff
 
-handoff:
+# The netlists with supply pins come from pg-netlists, and each mode's constraints as timed, with the port
+# budgets' reference register resolved, from the flow-to-sign-off timing sessions at SS.
+handoff: pg-netlists
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/obt_tile $(HANDOFF)/obt_top
+	for design in obt_tile obt_top; do for mode in func shift; do \
+		cp build/flow_timing/$$design/$${mode}_SS.sdc $(HANDOFF)/$$design/$${design}_$$mode.sdc || exit 1; \
+	done; done
+	cp build/flow_tile/final/obt_tile.pg.v $(HANDOFF)/obt_tile/
+	cp build/flow_top/final/obt_top.pg.v $(HANDOFF)/obt_top/
 	cp build/flow_tile/final/obt_tile.gds build/flow_tile/final/obt_tile.v build/flow_tile/views/obt_tile.lef \
 		build/flow_tile/views/obt_tile_SS.lib build/flow_tile/views/obt_tile_TT.lib build/flow_tile/views/obt_tile_FF.lib \
 		constraints/obt_tile.sdc build/flow_tile/final/obt_tile.slices.rpt $(HANDOFF)/obt_tile/

@@ -22,6 +22,9 @@ read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(TIMING_SDC_OUT)] && $::env(TIMING_SDC_OUT) ne ""} {
+    write_sdc -no_timestamp $::env(TIMING_SDC_OUT)
+}
 
 # SLACK
 # One line a figure, in ns, for the comparison with sign-off
