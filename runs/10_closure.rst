@@ -89,3 +89,39 @@ stopped at 6,659 shorts on M7. The straps became two single tracks a net,
 which leaves five of the nine free tracks open. A further M7 pair over each
 tile's free result end left three bus wires without a track (575 shorts on
 M7), and was taken out.
+
+Sign-off of the closure pass
+----------------------------
+
+Both levels were signed off with ``--record`` in the working tree, the tile
+built from the files of commit ``8512d9e`` and the top from those of commit
+``0263bc2``. Figures in ps, the first pass's in brackets:
+
+=====  ======  ====================  ====================  ====================  ====================
+mode   corner  tile setup            tile hold             top setup             top hold
+=====  ======  ====================  ====================  ====================  ====================
+func   SS      +12.6 (was +13.8)     +37.4 (+23.0)         +21.2 (+2.8)          +20.9 (+20.3)
+func   TT      +90.7 (+89.6)         +25.0 (+12.1)         +123.2 (+144.5)       +14.2 (+14.8)
+func   FF      +131.2 (+130.0)       +16.7 (+5.2)          +181.1 (+195.0)       +8.0 (+9.4)
+shift  SS      +2,686.8              +37.4                 +2,084.7 (+1,978.5)   +20.9 (-46.4)
+shift  TT      +2,761.7              +25.0                 +2,348.7 (+2,254.5)   +14.2 (-33.9)
+shift  FF      +2,802.2              +16.7                 +2,480.3 (+2,397.8)   +8.0 (-30.5)
+=====  ======  ====================  ====================  ====================  ====================
+
+==========================================  ====================  ====================
+figure                                      first pass (run 07)   closure pass
+==========================================  ====================  ====================
+top IR drop, VDD / VSS                      8.2% / 8.7%           1.24% / 1.52%
+tile fed at the top's stacks                1.97%                 0.47%
+tile and top together, worst tile           5.74% (tile 0)        1.33% (tile 0, VDD)
+corner against interior tile, VDD / VSS     1.11 / 1.42           1.04 / 1.13
+pins over the slew limit at SS, worst       2,018, 949 ps         10, 289.8 ps (limit
+                                                                  276.9 ps at a tile pin)
+inputs without a buffer                     14                    0
+router faults, tile / top                   0 / 0                 0 / 0
+==========================================  ====================  ====================
+
+The whole top run read the pending list as it stood at its start, which
+still held the rows for port buffers, shift hold and the top's IR drop.
+Those three items pass, and the run reports each stale row as a failure of
+its check, as the list's rule asks; the rows went out during the run.
