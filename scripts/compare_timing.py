@@ -32,20 +32,42 @@ def read_flow(folder):
     return figures
 
 
+def read_reports(folder):
+    # A sign-off folder whose run has not ended has no report.json yet, but its timing reports are written.
+    figures = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            for check, report in (("setup", "setup.rpt"), ("hold", "hold.rpt")):
+                path = os.path.join(folder, "timing", mode, corner, report)
+                try:
+                    with open(path) as handle:
+                        slacks = [line.split()[0] for line in handle if line.rstrip().endswith(("(MET)", "(VIOLATED)"))
+                                  and "slack" in line]
+                except OSError:
+                    fail(f"{path} is missing")
+                if not slacks:
+                    fail(f"{path} has no slack line")
+                figures[f"{check}_slack_{mode}_{corner}_ns"] = float(slacks[0])
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compares the layout flow's last timing with sign-off's, per mode and corner.")
     parser.add_argument("--flow", required=True, help="folder of the flow's mode timing figures")
-    parser.add_argument("--signoff", required=True, help="sign-off report.json")
+    parser.add_argument("--signoff", required=True, help="sign-off report.json, or the run's folder")
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest difference in ps")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
     flow = read_flow(args.flow)
-    try:
-        with open(args.signoff) as handle:
-            signoff = json.load(handle).get("figures", {})
-    except (OSError, ValueError) as error:
-        fail(f"cannot read {args.signoff}: {error}")
+    if os.path.isdir(args.signoff):
+        signoff = read_reports(args.signoff)
+    else:
+        try:
+            with open(args.signoff) as handle:
+                signoff = json.load(handle).get("figures", {})
+        except (OSError, ValueError) as error:
+            fail(f"cannot read {args.signoff}: {error}")
 
     misses = 0
     rows = []
