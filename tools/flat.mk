@@ -181,12 +181,12 @@ flow_timing_sessions = rm -rf $(FLOW_TIMING_WORK)/$(1) && mkdir -p $(FLOW_TIMING
 flow-timing-tile:
 	$(call flow_timing_sessions,obt_tile,$(FLOW_TIMING_TILE_RESULTS),constraints/obt_tile.sdc,)
 	set -o pipefail; python3 $(FLAT_ROOT)/scripts/compare_timing.py --flow $(FLOW_TIMING_WORK)/obt_tile \
-		--signoff $(FLAT_TILE_OUT)/report.json --title "obt_tile: flow against sign-off" | tee $(FLOW_TIMING_WORK)/obt_tile.txt
+		--signoff $(FLAT_TILE_OUT) --title "obt_tile: flow against sign-off" | tee $(FLOW_TIMING_WORK)/obt_tile.txt
 
 flow-timing-top:
 	$(call flow_timing_sessions,obt_top,$(FLOW_TIMING_TOP_RESULTS),constraints/obt_top.sdc,$(FLOW_TIMING_TILE_LIBS))
 	set -o pipefail; python3 $(FLAT_ROOT)/scripts/compare_timing.py --flow $(FLOW_TIMING_WORK)/obt_top \
-		--signoff $(FLAT_TOP_OUT)/report.json --title "obt_top: flow against sign-off" | tee $(FLOW_TIMING_WORK)/obt_top.txt
+		--signoff $(FLAT_TOP_OUT) --title "obt_top: flow against sign-off" | tee $(FLOW_TIMING_WORK)/obt_top.txt
 
 # A figure 6 ps off and an unparsed line must each fail.
 flow-timing-broken:
