@@ -161,3 +161,55 @@ Not checked
   ``scan_en`` have no arcs. Flat timing gives ``scan_in[16]`` a setup of
   -341 ps and a hold of 442 ps at SS in shift.
 * 25 of the 1,651 pins were sampled; the cause sessions ran at SS only.
+
+On the closure pass's layout
+----------------------------
+
+Both checks ran again on the layout signed off in run 10. The abstract is
+now cut to the L by the views step (an ``OVERLAP`` polygon, obstructions
+and pins clipped to the L, supply pins on M9 only), and ``make lef-check``
+passes all 16 rules. ``make view-check`` against flat timing of the signed-off
+netlists and parasitics, view minus flat in ps, derates as above:
+
+.. code-block:: text
+
+   ===============  ========  =======  ========  =======
+   input            setup SS  hold SS  setup FF  hold FF
+   ===============  ========  =======  ========  =======
+   node0_valid      +7.1      -6.5     +6.3      -6.9
+   node0_tag[6]     +12.1     -10.4    +8.5      -8.0
+   node0_data[0]    +12.5     -10.3    +9.0      -8.6
+   node0_data[575]  +4.3      -5.7     +3.7      -5.3
+   node1_valid      +8.4      -6.9     +8.0      -6.9
+   node1_data[288]  +8.4      -8.1     +7.8      -8.5
+   ray_valid        +4.4      -4.3     +4.2      -4.3
+   ray_config       +4.1      -1.8     +3.8      -3.1
+   ray_tag[3]       +7.4      -8.3     +4.4      -4.9
+   ray_data[255]    +4.7      -5.4     +5.5      -5.9
+   res0_ready       +7.4      -5.5     +6.2      -5.5
+   res1_ready       +5.5      -5.4     +5.6      -5.5
+   rst_n            +3.9      -7.4     +3.4      -4.7
+   ===============  ========  =======  ========  =======
+   
+   ==============  ======  ======  ======  ======
+   output          max SS  min SS  max FF  min FF
+   ==============  ======  ======  ======  ======
+   node0_ready     +4.2    +2.8    -1.5    -1.5
+   node1_ready     +4.1    +3.2    -0.6    -0.9
+   ray_ready       +5.7    +4.4    -0.5    -0.5
+   res0_valid      -2.2    -2.2    -5.7    -5.4
+   res0_tag[0]     -0.1    -0.8    -4.4    -4.5
+   res0_hit[7]     +1.5    +0.1    -3.6    -3.8
+   res0_dist[31]   +4.1    +2.1    -1.9    -2.2
+   res1_valid      -1.3    -2.3    -3.5    -3.5
+   res1_order[23]  +2.6    +1.6    -1.8    -1.9
+   res1_dist[0]    +1.5    +0.2    -2.3    -2.4
+   scan_out[0]     -16.6   -19.0   -23.7   -19.7
+   scan_out[31]    +0.2    -0.4    -6.0    -5.6
+   ==============  ======  ======  ======  ======
+
+The largest difference on a function port is +12.5 ps (``node0_data[0]``
+setup at SS, pessimistic), and every output but ``scan_out[0]`` agrees
+within 6 ps. ``scan_out[0]`` reads 16.6 to 23.7 ps earlier in the view than
+flat, because the view was written from the flow's single SPEF. TT was not
+compared.
