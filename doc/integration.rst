@@ -243,7 +243,8 @@ The views' setup and hold arcs include the block's derates, and their clock
 to output arcs do not. A chip timer must put the same 0.95 and 1.05
 cell-delay derates on the block as on any cell, and no check derate on it.
 Timed that way, the sampled function ports agree with flat timing of the
-signed-off layout within 13.5 ps, and ``scan_out`` within 26.8 ps (run 09).
+signed-off layout within 12.5 ps, and ``scan_out`` within 23.7 ps (run 09,
+on the closure pass's layout).
 The views were written from the layout flow's own parasitics, which causes
 those differences, some of them optimistic.
 
