@@ -24,6 +24,10 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
 06    top, M6 pairs clear, ECO          GDS              +29.0     0         +10.1  0           0      172,529 die
 07    top, whole sign-off               GDS, sign-off    +2.8      0         +9.4   0           0      172,529 die
 08    tile, routed-layout ECO           GDS, slack only  +13.8     0         +13.4  0           0      9,547 die
+10    tile, R10 pin gaps, ECO stage     GDS, sign-off    +12.6     0         +16.7  0           0      9,547 die
+10    top, 0.16 um gap straps           detailed route   n/a       n/a       n/a    0           6,659  n/a
+10    top, single-track gap straps      GDS              +21.1     0         +10.1  0           0      n/a
+10    top, slew ECO, whole sign-off     GDS, sign-off    +21.2     0         +8.0   0           0      172,529 die
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
