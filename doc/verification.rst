@@ -167,6 +167,13 @@ four-state runs          no valid or ready output unknown after reset           
 scan output in function  ``scan_out`` holds its value with ``scan_en`` low, on  ``scan_out[24]`` driven by
 mode (``tiles16``)       the RTL in the five 16-tile runs                       a node-bus flop
                                                                                 (``scan_out_func.patch``)
+flow against sign-off    the flow's last timing of each level, every mode and   a figure 6 ps off, an
+(``flow-timing-tile``,   corner, within 5 ps of sign-off's                      unparsed line
+``flow-timing-top``)                                                            (``flow_timing/``)
+block abstract           outline and notch, pin edges and bit order, supply     two pins swapped, a file
+(``lef-check``)          pins on M9, every pin inside the L                     without the macro
+views against flat       the block's Liberty against flat timing for a sample   a cut session table
+(``view-check``)         of port arcs at SS and FF (a record, no limit)
 =======================  =====================================================  =========================
 
 The constraints set no clock-path slew limit (``set_max_transition
