@@ -125,3 +125,32 @@ The whole top run read the pending list as it stood at its start, which
 still held the rows for port buffers, shift hold and the top's IR drop.
 Those three items pass, and the run reports each stale row as a failure of
 its check, as the list's rule asks; the rows went out during the run.
+
+Verdicts
+--------
+
+The tile's run ended with SIGNOFF PASS (26 passed). The top's ended with
+SIGNOFF FAIL after 2 hours 14 minutes: 25 checks passed, and five failed.
+
+* ``slack``, ``ir`` and ``record`` failed only on the pending rows of items
+  that now pass, as read at the run's start. The rows are gone.
+* ``electrical`` failed on a stale row as well, and on ten pins over their
+  slew limit at SS: nine ``cfg_miss`` inputs of far tiles against the tile
+  view's own limits of 240 to 280 ps (worst 289.8 ps against 276.9 ps) and
+  one node bus repeater input at 325.3 ps.
+* ``drc`` found 5 markers of V7.M7.EN.1 on the 432 windows it drew, all at
+  y = 278.78 um under the notch's south edge, where the topmost M8 strap
+  meets the single-track M7 gap straps at their ends. The first pass's grid
+  had none, so the last grid change brought them in.
+
+The own checks on the same layouts: scan flush through 2 of 2 tile chains
+and 32 of 32 top chains, with each broken copy caught; SLVT 24.3% (tile),
+5.0% (top) and 22.7% (block); the abstract passes all 16 floorplan rules;
+the IR sum is 0.99 to 1.33% over the twelve tiles. Flat timing
+(``runs/flat_timing_obt_top.rst``) passes setup in both modes at SS and FF,
+and every path across a tile boundary holds by +66.7 ps or more. It misses
+hold on ``node1_data`` ports to ``u_intake1`` flops, -7.8 ps at SS (one
+endpoint) and -10.4 ps at FF (491), because it counts the tiles' registers
+into the mean clock arrival that the port budgets count from, 31 ps (SS) and
+19 ps (FF) earlier than the top's own mean. These misses, the flow-to-sign-off
+figures of run 11 and the two sign-off items stand in ``signoff/pending``.
