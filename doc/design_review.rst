@@ -216,3 +216,7 @@ C4    minor    One delay cell at each ``scan_in`` gives   Every input but ``clk`
                                                           ``scan_in``; the ECO now takes the other
                                                           mode's case analysis and exceptions back.
 ===== ======== ========================================== ========================================== ==========================================
+
+C2 and C4 are closed. C1 is closed on the node bus but for one repeater
+input at 325.3 ps, and nine ``cfg_miss`` tile inputs stay a few percent over
+the tile view's own limits; both stand in ``signoff/pending``.

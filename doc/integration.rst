@@ -258,5 +258,11 @@ holds each with its figure):
   ``cfg_miss`` inputs of far tiles against the tile view's own limits of
   240 to 280 ps (worst 289.8 ps against 276.9 ps) and one node bus repeater
   input at 325.3 ps against 320 ps.
+* DRC found 5 V7 enclosure markers under the notch's south edge, at
+  y = 278.78 um, on the 432 windows it drew (run 10).
+* Flat timing misses hold on ``node1_data`` ports by up to 10.4 ps at FF,
+  because it counts the tiles' registers into the mean clock arrival that the
+  port budgets count from. The chip should give the node ports 11 ps of hold
+  beyond their budget until this is closed.
 * The views are function mode only, were written from the flow's
   parasitics, and the TT view was not compared with flat timing.
