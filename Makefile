@@ -9,6 +9,7 @@ include tools/scan.mk
 include tools/flat.mk
 include tools/view_check.mk
 include mk/checks.mk
+include mk/rc.mk
 
 .PHONY: ci model-check unit bench tiles16 fourstate mutants-check function-tile function-top early-tile early-top \
 	floorplan-check size top-inputs pictures top-floorplan-check top-final-checks handoff signoff
@@ -94,8 +95,8 @@ top-final-checks:
 		--lef build/flow_tile/views/obt_tile.lef
 
 # HAND-OFF VIEWS
-# GDS, abstract, one timing view a corner, netlist, parasitics and constraints of each level, and the tile's
-# slice report, which tile-final-checks keeps only when it passes.
+# GDS, abstract, one timing view a corner, netlist, parasitics of the final extraction and constraints of each
+# level, and the tile's slice report, which tile-final-checks keeps only when it passes.
 HANDOFF := build/handoff
 
 # The netlists with supply pins come from pg-netlists, and each mode's constraints as timed, with the port
@@ -110,8 +111,9 @@ handoff: pg-netlists
 	cp build/flow_tile/final/obt_tile.gds build/flow_tile/final/obt_tile.v build/flow_tile/views/obt_tile.lef \
 		build/flow_tile/views/obt_tile_SS.lib build/flow_tile/views/obt_tile_TT.lib build/flow_tile/views/obt_tile_FF.lib \
 		constraints/obt_tile.sdc build/flow_tile/final/obt_tile.slices.rpt $(HANDOFF)/obt_tile/
-	cp build/flow_tile/orfs/results/asap7/obt_tile/base/6_final.spef $(HANDOFF)/obt_tile/obt_tile.spef
-	cp build/flow_top/final/obt_top.gds build/flow_top/final/obt_top.v build/flow_top/final/obt_top.spef \
+	cp $(RC_TILE_SPEF) $(HANDOFF)/obt_tile/obt_tile.spef
+	cp $(RC_TOP_SPEF) $(HANDOFF)/obt_top/obt_top.spef
+	cp build/flow_top/final/obt_top.gds build/flow_top/final/obt_top.v \
 		build/flow_top/views/obt_top.lef build/flow_top/views/obt_top_SS.lib build/flow_top/views/obt_top_TT.lib \
 		build/flow_top/views/obt_top_FF.lib constraints/obt_top.sdc $(HANDOFF)/obt_top/
 	ls -l $(HANDOFF)/obt_tile $(HANDOFF)/obt_top

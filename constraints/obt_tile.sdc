@@ -56,6 +56,27 @@ set_load 40 $all_data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Output budgets count from the mean clock arrival as a number wherever one corner is timed (sign-off, and
+# the flow's last timing report, one corner a session). Against a -reference_pin the two timers read opposite
+# ends of that register's early-to-late window for an output's setup: sign-off its late arrival and the
+# layout tool its early one, 29 ps apart at FF on the top's scan_out[13] (Parinacota-OBT run record 13).
+# The sign-off's timer keeps one reference for both budgets of a port, so the hold budget takes the number
+# too. Sessions that time several corners at once, as the flow's repair steps do, keep the reference
+# register, where the layout tool's setup reading is the earlier, and so the stricter, of the two.
+if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) ne ""} {
+    set output_clock [list -clock clk]
+    set output_mean [mean_clock_arrival clk]
+} else {
+    set output_clock $outside
+    set output_mean 0.0
+}
+proc output_setup {ports max} {
+    set_output_delay {*}$::output_clock -max [expr {$max - $::output_mean}] $ports
+}
+proc output_hold {ports min} {
+    set_output_delay {*}$::output_clock -min [expr {$min - $::output_mean}] $ports
+}
+
 if {$mode eq "func"} {
     # The top drives every input from a flop within about 400 um of the tile and takes every output into a
     # flop beside its column, so each side of the boundary gets close to half the cycle.
@@ -64,12 +85,12 @@ if {$mode eq "func"} {
     set_input_delay {*}$outside -max 560 $config_inputs
     set_input_delay {*}$outside -max 560 $control_inputs
     set_input_delay {*}$outside -max 560 $scan_inputs
-    set_output_delay {*}$outside -max 500 $result_outputs
-    set_output_delay {*}$outside -max 500 $done_outputs
-    set_output_delay {*}$outside -max 500 $scan_outputs
+    output_setup $result_outputs 500
+    output_setup $done_outputs 500
+    output_setup $scan_outputs 500
 } else {
     set_input_delay {*}$outside -max 2000 $all_data_inputs
-    set_output_delay {*}$outside -max 2000 $all_data_outputs
+    output_setup $all_data_outputs 2000
 }
 set_input_delay {*}$outside -min 0 $all_data_inputs
-set_output_delay {*}$outside -min 0 $all_data_outputs
+output_hold $all_data_outputs 0

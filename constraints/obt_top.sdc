@@ -48,14 +48,29 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Output budgets count from the mean clock arrival as a number wherever one corner is timed (sign-off, and
+# the flow's last timing report, one corner a session). Against a -reference_pin the two timers read opposite
+# ends of that register's early-to-late window for an output's setup: sign-off its late arrival and the
+# layout tool its early one, 29 ps apart at FF on the top's scan_out[13] (Parinacota-OBT run record 13).
+# The sign-off's timer keeps one reference for both budgets of a port, so the hold budget takes the number
+# too. Sessions that time several corners at once, as the flow's repair steps do, keep the reference
+# register, where the layout tool's setup reading is the earlier, and so the stricter, of the two.
+if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) ne ""} {
+    set output_clock [list -clock clk]
+    set output_mean [mean_clock_arrival clk]
+} else {
+    set output_clock $outside
+    set output_mean 0.0
+}
+
 proc budget_inputs {outside ports max} {
     set_input_delay {*}$outside -max $max $ports
     set_input_delay {*}$outside -min 0 $ports
 }
 
 proc budget_outputs {outside ports max} {
-    set_output_delay {*}$outside -max $max $ports
-    set_output_delay {*}$outside -min 0 $ports
+    set_output_delay {*}$::output_clock -max [expr {$max - $::output_mean}] $ports
+    set_output_delay {*}$::output_clock -min [expr {0 - $::output_mean}] $ports
 }
 
 if {$mode eq "shift"} {

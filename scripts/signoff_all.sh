@@ -34,7 +34,7 @@ run_step() {
 
 # TILE
 # A sign-off verdict of FAIL stops nothing, but a layout that does not reach its GDS stops the levels above.
-run_step tile-layout make --no-print-directory tile-final tile-views || exit 1
+run_step tile-layout make --no-print-directory tile-final tile-views tile-rc || exit 1
 run_step tile-checks make -k --no-print-directory tile-final-checks tile-slices-broken
 # The tile's sign-off needs nothing of the top, so it runs beside the top's layout, on cores of its own.
 run_step tile-signoff signoff run signoff/obt_tile.toml -j "$tile_jobs" --out build/signoff/obt_tile $record &
@@ -42,7 +42,7 @@ tile_signoff=$!
 
 # TOP
 top_layout=PASS
-run_step top-layout make --no-print-directory top-synth top-place top-route top-views || top_layout=FAIL
+run_step top-layout make --no-print-directory top-synth top-place top-route top-views top-rc || top_layout=FAIL
 # A failed step of the tile's sign-off is counted in its own shell, so it is counted here from its status.
 wait $tile_signoff || failed=$((failed + 1))
 if [ "$top_layout" = FAIL ]; then
@@ -57,7 +57,8 @@ run_step mutants make --no-print-directory mutants-check
 run_step top-floorplan make --no-print-directory top-final-checks
 run_step scan make -k --no-print-directory scan-tile scan-top scan-tile-broken scan-top-broken
 run_step flat-timing make -k --no-print-directory flat-timing flat-timing-broken
-run_step flow-timing make -k --no-print-directory flow-timing-tile flow-timing-top flow-timing-broken
+run_step flow-timing make -k --no-print-directory flow-timing-tile flow-timing-top flow-timing-broken \
+    rc-compare rc-compare-broken
 run_step abstract make -k --no-print-directory lef-check lef-check-broken view-check view-check-broken
 run_step tile-endfeed make --no-print-directory tile-ir-endfeed
 run_step ir-drop make --no-print-directory ir-check

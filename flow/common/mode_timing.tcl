@@ -1,4 +1,6 @@
 set corner $::env(TIMING_CORNER)
+# One corner a session, named to the constraints as sign-off's sessions name it
+set ::env(SIGNOFF_CORNER) $corner
 set mode $::env(SIGNOFF_MODE)
 set platform $::env(PLATFORM_DIR)
 
