@@ -157,19 +157,23 @@ flat-timing-broken: $(if $(FLAT_TOP_OUT),,$(FLAT_DEV)/obt_top.v)
 		--logs $(FLAT_CASES)/flat_logs_estimated --reference $(FLAT_CASES)/flat_reference_bad)
 
 # THE FLOW'S LAST TIMING AGAINST SIGN-OFF
-# Each level's final layout with the flow's own parasitics, one mode and corner a session, as sign-off
+# Each level's final layout with the parasitics of its final extraction, one mode and corner a session, as sign-off
 # times it, and the figures compared with the level's sign-off run.
 FLOW_TIMING_WORK ?= $(FLAT_ROOT)/build/flow_timing
 FLOW_TIMING_CORNERS := SS TT FF
 FLOW_TIMING_TILE_RESULTS ?= $(FLAT_ROOT)/build/flow_tile/orfs/results/asap7/obt_tile/base
 FLOW_TIMING_TOP_RESULTS ?= $(FLAT_TOP_RESULTS)
 FLOW_TIMING_TILE_LIBS ?= $(FLAT_ROOT)/build/flow_tile/views/obt_tile_CORNER.lib
+# The parasitics of the final extraction (mk/rc.mk), as the sign-off extracts them
+FLOW_TIMING_TILE_SPEF ?= $(FLAT_ROOT)/$(RC_TILE_SPEF)
+FLOW_TIMING_TOP_SPEF ?= $(FLAT_ROOT)/$(RC_TOP_SPEF)
 
-# $(1) design, $(2) results folder, $(3) SDC, $(4) macro views
+# $(1) design, $(2) results folder, $(3) SDC, $(4) macro views, $(5) SPEF
 flow_timing_sessions = rm -rf $(FLOW_TIMING_WORK)/$(1) && mkdir -p $(FLOW_TIMING_WORK)/$(1) && \
+	test -f $(5) || { echo "flow-timing: no $(5)"; exit 1; }; \
 	for mode in $(FLAT_MODES); do for corner in $(FLOW_TIMING_CORNERS); do \
 	    cd $(FLAT_ROOT) && SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner PLATFORM_DIR=$(FLAT_PLATFORM) \
-	    TIMING_ODB=$(2)/6_final.odb TIMING_SPEF=$(2)/6_final.spef TIMING_SDC=$(3) TIMING_MACRO_LIBS="$(4)" \
+	    TIMING_ODB=$(2)/6_final.odb TIMING_SPEF=$(5) TIMING_SDC=$(3) TIMING_MACRO_LIBS="$(4)" \
 	    TIMING_OUT=$(FLOW_TIMING_WORK)/$(1)/$${mode}_$${corner}.tsv TIMING_SDC_OUT=$(FLOW_TIMING_WORK)/$(1)/$${mode}_$${corner}.sdc \
 	    $(FLAT_LAYPNR) -threads $(FLAT_THREADS) -exit -no_splash flow/common/mode_timing.tcl \
 	        > $(FLOW_TIMING_WORK)/$(1)/$${mode}_$${corner}.log 2>&1 \
@@ -179,12 +183,12 @@ flow_timing_sessions = rm -rf $(FLOW_TIMING_WORK)/$(1) && mkdir -p $(FLOW_TIMING
 .PHONY: flow-timing-tile flow-timing-top flow-timing-broken
 
 flow-timing-tile:
-	$(call flow_timing_sessions,obt_tile,$(FLOW_TIMING_TILE_RESULTS),constraints/obt_tile.sdc,)
+	$(call flow_timing_sessions,obt_tile,$(FLOW_TIMING_TILE_RESULTS),constraints/obt_tile.sdc,,$(FLOW_TIMING_TILE_SPEF))
 	set -o pipefail; python3 $(FLAT_ROOT)/scripts/compare_timing.py --flow $(FLOW_TIMING_WORK)/obt_tile \
 		--signoff $(FLAT_TILE_OUT) --title "obt_tile: flow against sign-off" | tee $(FLOW_TIMING_WORK)/obt_tile.txt
 
 flow-timing-top:
-	$(call flow_timing_sessions,obt_top,$(FLOW_TIMING_TOP_RESULTS),constraints/obt_top.sdc,$(FLOW_TIMING_TILE_LIBS))
+	$(call flow_timing_sessions,obt_top,$(FLOW_TIMING_TOP_RESULTS),constraints/obt_top.sdc,$(FLOW_TIMING_TILE_LIBS),$(FLOW_TIMING_TOP_SPEF))
 	set -o pipefail; python3 $(FLAT_ROOT)/scripts/compare_timing.py --flow $(FLOW_TIMING_WORK)/obt_top \
 		--signoff $(FLAT_TOP_OUT) --title "obt_top: flow against sign-off" | tee $(FLOW_TIMING_WORK)/obt_top.txt
 
