@@ -8,6 +8,7 @@ include tools/top.mk
 include tools/scan.mk
 include tools/flat.mk
 include tools/view_check.mk
+include tools/rc_variants.mk
 include mk/checks.mk
 include mk/rc.mk
 
