@@ -13,7 +13,8 @@ include mk/checks.mk
 include mk/rc.mk
 
 .PHONY: ci model-check unit bench tiles16 fourstate mutants-check function-tile function-top early-tile early-top \
-	floorplan-check size top-inputs pictures top-floorplan-check top-final-checks handoff signoff
+	floorplan-check size top-inputs pictures top-floorplan-check top-final-checks handoff signoff \
+	signoff-steps-test
 
 # REFERENCE MODEL
 model-check:
@@ -121,5 +122,10 @@ handoff: pg-netlists
 
 # WHOLE SIGN-OFF
 # Both levels from the checkout to GDS, each level's whole sign-off run and the own checks.
+# RECORD=1 adds each level's figure row to runs/signoff.csv, and RELEASE=1 each level's release run.
 signoff:
 	bash scripts/signoff_all.sh
+
+# The step judge of make signoff on good and bad inputs
+signoff-steps-test:
+	bash scripts/run_step_test.sh

@@ -23,7 +23,7 @@ run_lane() {
 
 # LANES
 simulation_top=(function-top tiles16 fourstate)
-simulation_tile=(model-check function-tile unit rc-compare-broken)
+simulation_tile=(model-check function-tile unit rc-compare-broken signoff-steps-test)
 layout=(tile-equivalence floorplan-check early-tile top-floorplan-check early-top size)
 
 run_lane 5 "${simulation_top[@]}" &

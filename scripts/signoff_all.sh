@@ -17,20 +17,8 @@ record=${RECORD:+--record}
 rm -rf build/signoff/obt_tile build/signoff/obt_top build/signoff/obt_tile_endfeed
 
 failed=0
-run_step() {
-    local name=$1
-    shift
-    local start=$(date +%s)
-    if "$@" > "$out/$name.log" 2>&1; then
-        verdict=PASS
-    else
-        verdict=FAIL
-        failed=$((failed + 1))
-    fi
-    local line=$(grep -h '^SIGNOFF ' "$out/$name.log" | tail -1)
-    printf '%-16s %s  %5d s  %s\n' "$name" "$verdict" $(( $(date +%s) - start )) "$line" | tee -a "$out/summary.txt"
-    [ "$verdict" = PASS ]
-}
+# run_step NAME COMMAND...: runs one step into $out/NAME.log and counts it in $failed.
+source scripts/run_step.sh
 
 # TILE
 # A sign-off verdict of FAIL stops nothing, but a layout that does not reach its GDS stops the levels above.
@@ -64,6 +52,25 @@ run_step tile-endfeed make --no-print-directory tile-ir-endfeed
 run_step ir-drop make --no-print-directory ir-check
 run_step vt-share make -k --no-print-directory vt-check vt-check-broken ir-check-broken
 run_step hand-off make --no-print-directory handoff
+
+# RELEASE BARS
+# RELEASE=1 adds each level's release run (signoff run --release) once every step above has passed, both
+# levels side by side, each in a folder of its own. A release run judges the same layouts again with the
+# release-only bars, and nothing may stand pending.
+if [ -n "${RELEASE:-}" ]; then
+    if [ "$failed" -eq 0 ]; then
+        rm -rf build/signoff_release
+        mkdir -p build/signoff_release
+        run_step tile-release signoff run signoff/obt_tile.toml --release -j "${RELEASE_TILE_JOBS:-4}" \
+            --out build/signoff_release/obt_tile &
+        tile_release=$!
+        run_step top-release signoff run signoff/obt_top.toml --release -j "${RELEASE_TOP_JOBS:-10}" \
+            --out build/signoff_release/obt_top
+        wait $tile_release || failed=$((failed + 1))
+    else
+        echo "release runs not started: $failed step(s) failed" | tee -a "$out/summary.txt"
+    fi
+fi
 
 echo "$failed step(s) failed" | tee -a "$out/summary.txt"
 [ "$failed" -eq 0 ]
