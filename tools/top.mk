@@ -75,16 +75,17 @@ top-route: top-grt
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final/obt_top.spef
 
 # HAND-OFF VIEWS
-# Abstract and one timing view a corner, each corner in a session of its own, with the tiles read
-# through their view of the same corner. The abstract comes out as the die's box, obstructed on every
+# Abstract and one timing view a corner, each corner in a session of its own, from the parasitics of the
+# final extraction (top-rc), with the tiles read through their view of the same corner. The abstract comes out as the die's box, obstructed on every
 # layer and with the supply's cut ends as pins, so it is cut to the L with an OVERLAP polygon and its
 # supply pins kept on M9.
 top-views:
+	@test -f $(TOP_ROOT)/$(RC_TOP_SPEF) || { echo "top-views: no $(RC_TOP_SPEF); run make top-rc"; exit 1; }
 	rm -rf $(TOP_WORK)/views.new && mkdir -p $(TOP_WORK)/views.new
 	for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner VIEW_DESIGN=obt_top VIEW_DIR=$(TOP_WORK)/views.new PLATFORM_DIR=$(TOP_PLATFORM) \
 	    VIEW_MACRO_LIBS="$(TOP_VIEWS)/obt_tile_CORNER.lib" SIGNOFF_MODE=func VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_ROOT)/constraints/obt_top.sdc \
+	    VIEW_SPEF=$(TOP_ROOT)/$(RC_TOP_SPEF) VIEW_SDC=$(TOP_ROOT)/constraints/obt_top.sdc \
 	        laypnr -exit -no_init -threads $(TOP_PNR_THREADS) $(TOP_ROOT)/flow/tile/views.tcl \
 	        > $(TOP_WORK)/views.new/views_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/views.new/views_$$corner.log; exit 1; }; \
 	done
