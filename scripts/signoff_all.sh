@@ -30,7 +30,7 @@ tile_signoff=$!
 
 # TOP
 top_layout=PASS
-run_step top-layout make --no-print-directory top-synth top-place top-route top-views top-rc || top_layout=FAIL
+run_step top-layout make --no-print-directory top-synth top-place top-route top-rc top-views || top_layout=FAIL
 # A failed step of the tile's sign-off is counted in its own shell, so it is counted here from its status.
 wait $tile_signoff || failed=$((failed + 1))
 if [ "$top_layout" = FAIL ]; then
