@@ -23,9 +23,13 @@ expect PASS signoff_pass bash -c 'echo "SIGNOFF PASS obt_x: 3 passed"'
 expect FAIL signoff_open bash -c 'echo "SIGNOFF OPEN obt_x: 1 pending"'
 expect FAIL signoff_partial bash -c 'echo "SIGNOFF PARTIAL obt_x (not signed off)"'
 expect FAIL signoff_fail bash -c 'echo "SIGNOFF FAIL obt_x"; exit 1'
-if [ "$failed" -ne 4 ]; then
-    echo "run_step_test: counted $failed failed steps, not 4"
+expect PASS partial_pass --partial bash -c 'echo "PASS  ir  1 of 1"; echo "SIGNOFF PARTIAL obt_x (not signed off): 1 passed"'
+expect FAIL partial_check_failed --partial bash -c 'echo "FAIL  ir  0 of 1"; echo "SIGNOFF PARTIAL obt_x (not signed off)"'
+expect FAIL partial_no_verdict --partial true
+expect FAIL partial_whole_pass --partial bash -c 'echo "SIGNOFF PASS obt_x: 3 passed"'
+if [ "$failed" -ne 7 ]; then
+    echo "run_step_test: counted $failed failed steps, not 7"
     wrong=$((wrong + 1))
 fi
-[ "$wrong" -eq 0 ] && echo "run_step_test: 6 cases as expected"
+[ "$wrong" -eq 0 ] && echo "run_step_test: 10 cases as expected"
 [ "$wrong" -eq 0 ]

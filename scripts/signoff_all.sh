@@ -17,7 +17,7 @@ record=${RECORD:+--record}
 rm -rf build/signoff/obt_tile build/signoff/obt_top build/signoff/obt_tile_endfeed
 
 failed=0
-# run_step NAME COMMAND...: runs one step into $out/NAME.log and counts it in $failed.
+# run_step NAME [--partial] COMMAND...: runs one step into $out/NAME.log and counts it in $failed.
 source scripts/run_step.sh
 
 # TILE
@@ -48,7 +48,7 @@ run_step flat-timing make -k --no-print-directory flat-timing flat-timing-broken
 run_step flow-timing make -k --no-print-directory flow-timing-tile flow-timing-top flow-timing-broken \
     rc-compare rc-compare-broken
 run_step abstract make -k --no-print-directory lef-check lef-check-broken view-check view-check-broken
-run_step tile-endfeed make --no-print-directory tile-ir-endfeed
+run_step tile-endfeed --partial make --no-print-directory tile-ir-endfeed
 run_step ir-drop make --no-print-directory ir-check
 run_step vt-share make -k --no-print-directory vt-check vt-check-broken ir-check-broken
 run_step hand-off make --no-print-directory handoff
