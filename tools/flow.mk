@@ -29,7 +29,7 @@ TILE_LOGS := $(TILE_ORFS)/logs/asap7/obt_tile/base
 TILE_FINAL := $(TILE_BUILD)/final
 TILE_VIEWS := $(TILE_BUILD)/views
 
-.PHONY: tile-synth tile-place tile-route tile-final tile-views tile-final-checks tile-image tile-checks tile-equivalence \
+.PHONY: tile-synth tile-place tile-route tile-final tile-views tile-final-checks tile-image tile-routed-image tile-checks tile-equivalence \
     tile-equivalence-placed tile-rtl-list FORCE
 FORCE:
 
@@ -143,6 +143,13 @@ tile-image: $(TILE_BUILD)/obt_tile.place.png
 $(TILE_BUILD)/obt_tile.place.png: $(TILE_BUILD)/obt_tile.place.def
 	cd $(TILE_BUILD) && QT_QPA_PLATFORM=offscreen TILE_DEF=$< TILE_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/$(TILE_FLOW)/image.tcl > $(TILE_BUILD)/image.log 2>&1
+
+# The routed tile, from the final DEF
+tile-routed-image: $(TILE_BUILD)/obt_tile.routed.png
+
+$(TILE_BUILD)/obt_tile.routed.png: $(TILE_FINAL)/obt_tile.def
+	cd $(TILE_BUILD) && QT_QPA_PLATFORM=offscreen TILE_DEF=$< TILE_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/$(TILE_FLOW)/image.tcl > $(TILE_BUILD)/image_routed.log 2>&1
 
 # FLOORPLAN AND SLICE CHECKS
 tile-checks: $(TILE_BUILD)/obt_tile.place.def
