@@ -85,9 +85,10 @@ ci:
 
 # PICTURES FOR THE DOCUMENTS
 # doc/images holds reduced copies of the layout pictures that the flows draw.
-pictures: tile-image top-picture
+pictures: tile-image tile-routed-image top-picture
 	mkdir -p doc/images
 	convert build/flow_tile/obt_tile.place.png -resize 500x500 doc/images/obt_tile_placed.png
+	convert build/flow_tile/obt_tile.routed.png -resize 500x500 doc/images/obt_tile_routed.png
 	convert build/flow_top/placed.png -resize 600x600 doc/images/obt_top_placed.png
 	convert build/flow_top/routed.png -resize 600x600 doc/images/obt_top_routed.png
 
