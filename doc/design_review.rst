@@ -246,5 +246,23 @@ new    serious Flat timing read the node ports' hold at   Hold on every input is
                lies before the top's own.
 ===== ======== ========================================== ========================================== ==========================================
 
-C1 is closed. The flow-to-sign-off comparison of C4 stays open in
+C1 is closed. The flow-to-sign-off comparison of C4 stayed open in
 ``signoff/pending`` on four figures, all with the flow pessimistic (run 12).
+
+Run 13 closed it at its two causes:
+
+===== ======== ========================================== ========================================== ==========================================
+#     severity failing case                               fix                                        test or run
+===== ======== ========================================== ========================================== ==========================================
+C4    minor    The flow's last timing 6.0 ps under        Each level's final DEF is extracted again  ``make flow-timing-tile flow-timing-top``
+               sign-off on the tile's func setup at SS,   as the sign-off extracts it, and the       on run 12's layouts and in run 13's
+               and 32.2, 23.6 and 12.7 ps under it on     flow's last timing, the top's views and    ``make signoff``; ``make rc-compare`` and
+               the top's shift setup. The layout tool's   the hand-off take that SPEF. Where one     ``rc-variants`` for the extractions.
+               extraction reads 11% (tile) and 2% (top)   corner is timed, output budgets are a
+               more wire capacitance than sign-off's;     number from the mean clock arrival, which
+               at FF the timers read an output budget's   both timers read alike.
+               reference register at its early and late
+               clock arrival.
+===== ======== ========================================== ========================================== ==========================================
+
+C4 is closed.

@@ -8,8 +8,10 @@ node cache, which feeds both node ports from that notch. The ports'
 behaviour is defined in the interface note (*Parinacota-OBT interface*).
 
 ``make handoff`` writes the GDS, abstract, Liberty views (SS, TT, FF),
-netlist, SPEF and constraints of both levels. The figures below name the
-run record that they come from. Runs 07 and 09 describe the same layout.
+netlist, SPEF and constraints of both levels. The SPEF is the final
+extraction of each level, made as the sign-off extracts it. The figures
+below name the run record that they come from. Runs 07 and 09 describe the
+same layout, and runs 12 and 13 the same layouts as each other.
 
 Outline
 -------
@@ -111,10 +113,15 @@ FF     285.2 ps                    10.0 ps
 =====  ==========================  ===============================
 
 The worst slew at a register's clock pin is 39.7 ps at TT. The port budgets
-count from the mean clock arrival at the top's rising-edge registers,
-through the register nearest that mean (``at_mean_arrival`` in the
-constraints), taken from the clock edge at the input of the driving cell
-that the constraints put before ``clk``. The tiles' registers, inside their
+count from the mean clock arrival at the top's rising-edge registers, taken
+from the clock edge at the input of the driving cell that the constraints
+put before ``clk``. Input budgets name the register nearest that mean
+(``at_mean_arrival`` in the constraints). Output budgets are given as a
+number from the mean (``mean_clock_arrival``) wherever one corner is timed,
+because timers read an output budget's reference register at different ends
+of its clock window (run 13). So the hand-off's constraints as timed, which
+come from the SS sessions, hold the SS numbers; to time another corner,
+read the committed constraints with ``SIGNOFF_CORNER`` set to it. The tiles' registers, inside their
 views, are not in that mean; flat timing of the whole block puts its mean
 11.2 ps (SS) and 2.0 ps (FF) earlier (run 12).
 
@@ -250,26 +257,27 @@ SPEF of both levels, as the block's own flat timing does.
 The views' setup and hold arcs include the block's derates, and their clock
 to output arcs do not. A chip timer must put the same 0.95 and 1.05
 cell-delay derates on the block as on any cell, and no check derate on it.
-Timed that way, the sampled function ports agree with flat timing of the
-signed-off layout within 8.9 ps, and ``scan_out`` within 19.8 ps (run 12,
-``make view-check`` on the signed-off layout).
-The views were written from the layout flow's own parasitics, which causes
-those differences, some of them optimistic.
+The views are written from the final extraction's parasitics, as the
+sign-off extracts them. Timed that way, every sampled arc, ``scan_out``
+included, agrees with flat timing of the signed-off layout within 4.2 ps
+(run 13, ``make view-check``). Written from the layout tool's own
+parasitics (run 12) they differed by up to 8.9 ps on the function ports and
+19.8 ps on ``scan_out[0]``.
 
 Known limits and open items
 ---------------------------
 
-Both levels pass sign-off (run 12, ``make signoff`` on a clean clone). What
-stays open or limited:
+Both levels pass sign-off and their release runs (run 13, ``make signoff``
+with ``RELEASE=1`` on a clean clone of release 1.0). What stays open or
+limited:
 
-* The layout flow's own timing differs from sign-off's by more than 5 ps on
-  four figures, all with the flow pessimistic: the tile's func setup at SS
-  (6.0 ps) and the top's shift setup on the ``scan_out`` budgets (32.2 ps
-  at SS), where the two timers count from the reference register's early
-  and late clock arrival. ``signoff/pending`` holds the row.
 * DRC ran on 432 of the die's 2,160 windows, as sign-off samples them.
-* The views are function mode only, were written from the flow's
-  parasitics, and the TT view was not compared with flat timing.
+* The views are function mode only, and the TT view was not compared with
+  flat timing.
+* The tile's views, against which the top is laid out, are written from
+  the layout tool's own parasitics, which read about 11% more wire
+  capacitance than the final extraction; they err on the slow side. The
+  tile's SPEF in the hand-off is the final extraction.
 * Flat timing counts the tiles' registers into the block's mean clock
   arrival, 11.2 ps before the top's at SS; the input hold margin of 30 ps
   covers that (section Port budgets).

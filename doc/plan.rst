@@ -504,6 +504,31 @@ on every input is therefore repaired against a minimum input delay of
 the routed-layout ECO. Only repair sees the margin; every report and the
 views time the budgets as the table states them.
 
+Output budgets at one corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input budgets count from the register whose clock arrives nearest the mean.
+Output budgets do too in the flow's repair steps, which time several
+corners at once, but wherever one corner is timed (sign-off, the flow's last
+timing report, the hand-off's constraints as timed) they are given as a
+number from the mean itself. Timers read an output budget's reference
+register at different ends of its early-to-late clock window: the layout
+tool its early arrival for setup, the sign-off's timer its late arrival for
+setup and its early one for hold, 29 to 32 ps apart at the top (run 13). The
+number puts both budgets at the mean, as the table means them, and both
+timers read it alike. The repair steps, reading setup at the early arrival,
+work to the stricter of the two.
+
+Final extraction
+~~~~~~~~~~~~~~~~
+
+The layout tool's own extraction serves the repair steps. On the same
+layout and rules it reads about 11% more wire capacitance on the tile and
+2% more on the top than the sign-off's extractor (run 13), so it errs on
+the slow side. Each level's final DEF is extracted again as the sign-off
+extracts it, and the flow's last timing report, the top's timing views and
+the hand-off's SPEF take that result.
+
 Clocks, reset and scan
 ----------------------
 

@@ -168,8 +168,13 @@ scan output in function  ``scan_out`` holds its value with ``scan_en`` low, on  
 mode (``tiles16``)       the RTL in the five 16-tile runs                       a node-bus flop
                                                                                 (``scan_out_func.patch``)
 flow against sign-off    the flow's last timing of each level, every mode and   a figure 6 ps off, an
-(``flow-timing-tile``,   corner, within 5 ps of sign-off's                      unparsed line
-``flow-timing-top``)                                                            (``flow_timing/``)
+(``flow-timing-tile``,   corner, on the final extraction's parasitics, within   unparsed line
+``flow-timing-top``)     5 ps of sign-off's                                     (``flow_timing/``)
+extractions side by      the layout tool's SPEF against the final extraction,   an unparsed ``*D_NET`` or
+side (``rc-compare``)    net by net (a record, no limit)                        ``*CAP`` line (``rc/``)
+make signoff's step      a step passes on exit 0 and, for a sign-off run,       OPEN, PARTIAL and FAIL
+judge                    SIGNOFF PASS only (SIGNOFF PARTIAL with no failed      verdicts; a failed check
+``signoff-steps-test``   check for a run of some checks)                        in a partial run
 block abstract           outline and notch, pin edges and bit order, supply     two pins swapped, a file
 (``lef-check``)          pins on M9, every pin inside the L                     without the macro
 views against flat       the block's Liberty against flat timing for a sample   a cut session table
@@ -183,6 +188,37 @@ configurations and passed at both levels (90% of lines and branches).
 
 The figures of these checks are in the run records and the README. They were
 run on the layouts of the commit named in the README, not yet on every
-landing. In run 12's ``make signoff`` on a clean clone of ``b509cc1``
-every one of them passed but the flow against sign-off, which misses on four
-of 24 figures and stands in ``signoff/pending``. The turnaround check and the config case were not run at gate level.
+landing. In run 13's ``make signoff`` (``RELEASE=1``) on a clean clone of
+``ae2b7a3``, release 1.0, every one of them passed, and both levels' release
+runs passed with nothing pending. ``signoff-steps-test`` and
+``rc-compare-broken`` also run in CI. The turnaround check and the config case were not run at gate level.
+
+Known weaknesses
+----------------
+
+These are listed as found; none of them fails a check.
+
+* The ECO procedures of ``tools/tile_eco.tcl`` and ``tools/top_eco.tcl``
+  repeat each other. Sharing them would change the tile's layout stamp and
+  rebuild the signed-off tile.
+* ``flow/common/mode_timing.tcl`` repeats the library loading of
+  ``flow/tile/views.tcl``, and the kit's cut resistances are listed in
+  ``flow/common/final_rc.tcl``, ``tools/rc_variants.tcl`` and
+  ``flow/top/ir_probe.tcl``.
+* The IR probe of a placed top reads about 7% above sign-off.
+* DRC runs on 432 of the top's 2,160 windows, as the sign-off samples them.
+* The constraints give output budgets in two forms: as numbers from the
+  mean where one corner is timed, through the reference register where the
+  flow's repair times several corners. The repair then reads an output's
+  setup at the register's early arrival, the stricter of the two.
+* Flat timing's sessions do not set ``SIGNOFF_CORNER``, so they time output
+  budgets through the reference register, not from the mean.
+* The tile's views, against which the top is laid out, come from the layout
+  tool's own parasitics (about 11% more wire capacitance than the final
+  extraction).
+* A few figures come from timing sessions whose scripts are not kept: in
+  run 12 the flow's 202 ps and 387 ps on a scan enable tree net and the 19
+  bus inputs up to 326.5 ps; in run 13 the top's shift setup at FF with the
+  final extraction alone (13.0 ps apart), read with
+  ``flow/common/mode_timing.tcl`` on sign-off's SPEF, which the final
+  extraction now equals.

@@ -32,6 +32,7 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
 12    top, heavy wires 2x wide (rule)   GDS, electrical  +15.8     0         +10.1  0           0      n/a
 12    top, heavy wires on M4 to M7      GDS, sign-off    +21.2     0         +8.8   0           0      172,529 die
 12    tile, clean clone, sign-off       GDS, sign-off    +12.6     0         +16.7  0           0      9,547 die
+13    both, release 1.0, clean clone    GDS, release     +21.2     0         +8.8   0           0      172,529 die
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
@@ -39,4 +40,7 @@ global-route parasitics it is -111 ps. From run 06 on, the top's slack is
 the layout flow's own after global or detailed routing, hold at FF. Rows
 whose stage is a sign-off give sign-off's figures. Run 12's last two rows
 are the whole ``make signoff`` on clean clones of ``d92ea35`` and
-``b509cc1``, which built the same layouts (``runs/12_last_misses.rst``).
+``b509cc1``, which built the same layouts (``runs/12_last_misses.rst``). Run 13's row is the top's
+figures of the whole ``make signoff`` with the release runs on a clean
+clone of ``ae2b7a3`` (release 1.0), which built the same layouts again
+(``runs/13_flow_against_signoff.rst``).
