@@ -31,9 +31,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-# The tile is hardened on its own and stays an instance of its Liberty view here. The macro is built
-# with twelve tiles, whatever the RTL's default.
-read_rtl -top obt_top -parameter TILES=12 -blackbox obt_tile -include [file dirname [lindex $rtl_files 0]] {*}$rtl_files
+# The tile is hardened on its own and stays an instance of its Liberty view here. obt_top is built with
+# twelve tiles, whatever the RTL's default, and obt_top16 sets its own count.
+set top $::env(SYNTH_TOP)
+set parameters [expr {$top eq "obt_top" ? {-parameter TILES=12} : {}}]
+read_rtl -top $top {*}$parameters -blackbox obt_tile -include [file dirname [lindex $rtl_files 0]] {*}$rtl_files
 read_sdc -read_dir /opt/signoff $::env(TOP_SDC)
 
 synthesize -stages $out_dir/stages
@@ -44,4 +46,4 @@ report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record $out_dir/registers.tsv
-write_netlist $out_dir/obt_top.v
+write_netlist $out_dir/$top.v

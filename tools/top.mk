@@ -1,17 +1,23 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_THREADS ?= 4
 TOP_PNR_THREADS = 8
-TOP_WORK ?= $(TOP_ROOT)/build/flow_top
+# TOP_DESIGN picks the level: obt_top (twelve tiles) or obt_top16, each with its flow/ settings and work folder.
+TOP_DESIGN ?= obt_top
+TOP_LEVEL = $(patsubst obt_%,%,$(TOP_DESIGN))
+TOP_WORK ?= $(TOP_ROOT)/build/flow_$(TOP_LEVEL)
+TOP_CONFIG = $(TOP_ROOT)/flow/$(TOP_LEVEL)/config.mk
+TOP_TILES = $(if $(filter obt_top16,$(TOP_DESIGN)),16,12)
+TOP_SDC = constraints/obt_top.sdc
 TOP_VIEWS ?= $(TOP_ROOT)/build/flow_tile/views
 TOP_TILE_LEF ?= $(TOP_VIEWS)/obt_tile.lef
 TOP_TILE_LIB ?= $(TOP_VIEWS)/obt_tile_SS.lib
-TOP_RESULTS = $(TOP_WORK)/results/asap7/obt_top/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/$(TOP_DESIGN)/base
 TOP_RTL = $(TOP_ROOT)/rtl/obt_pkg.sv $(filter-out %/obt_pkg.sv,$(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 TOP_TILE_FAST_LIB ?= $(TOP_VIEWS)/obt_tile_FF.lib
 
-TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_PNR_THREADS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -21,7 +27,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/top/c
 # SYNTHESIS
 top-synth:
 	mkdir -p $(TOP_WORK)/synth
-	cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM) SYNTH_THREADS=$(TOP_THREADS) TOP_SDC=constraints/obt_top.sdc \
+	cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM) SYNTH_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) SYNTH_TOP=$(TOP_DESIGN) \
 		gatesyn tools/synth_top.tcl $(TOP_WORK)/synth $(TOP_TILE_LIB) $(TOP_RTL) > $(TOP_WORK)/synth/synth.log 2>&1
 
 # LAYOUT TO GLOBAL PLACEMENT
@@ -29,8 +35,8 @@ top-synth:
 top-place:
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
-	cp $(TOP_WORK)/synth/obt_top.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_ROOT)/constraints/obt_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_WORK)/synth/$(TOP_DESIGN).v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_ROOT)/$(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) $(TOP_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory top-defs
 
@@ -64,15 +70,15 @@ top-route: top-grt
 		     else if (short + 0 > short_limit) print short " of free tracks"; \
 		     else if (!free) print "edges without free tracks"; \
 		     else if (over > limit) print over " edges over their derated capacity"; else print "clean"}' \
-		$(TOP_WORK)/logs/asap7/obt_top/base/5_1_grt.log); \
+		$(TOP_WORK)/logs/asap7/$(TOP_DESIGN)/base/5_1_grt.log); \
 	echo "global route: $$verdict"; if [ "$$verdict" != "clean" ]; then echo "no detailed routing"; exit 1; fi
 	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory top-defs
 	mkdir -p $(TOP_WORK)/final
-	cp $(TOP_WORK)/def/6_final.def $(TOP_WORK)/final/obt_top.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final/obt_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final/obt_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final/obt_top.spef
+	cp $(TOP_WORK)/def/6_final.def $(TOP_WORK)/final/$(TOP_DESIGN).def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final/$(TOP_DESIGN).gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final/$(TOP_DESIGN).v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final/$(TOP_DESIGN).spef
 
 # HAND-OFF VIEWS
 # Abstract and one timing view a corner, each corner in a session of its own, from the parasitics of the
@@ -83,15 +89,16 @@ top-views:
 	@test -f $(TOP_ROOT)/$(RC_TOP_SPEF) || { echo "top-views: no $(RC_TOP_SPEF); run make top-rc"; exit 1; }
 	rm -rf $(TOP_WORK)/views.new && mkdir -p $(TOP_WORK)/views.new
 	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_DESIGN=obt_top VIEW_DIR=$(TOP_WORK)/views.new PLATFORM_DIR=$(TOP_PLATFORM) \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=$(TOP_DESIGN) VIEW_DIR=$(TOP_WORK)/views.new PLATFORM_DIR=$(TOP_PLATFORM) \
 	    VIEW_MACRO_LIBS="$(TOP_VIEWS)/obt_tile_CORNER.lib" SIGNOFF_MODE=func VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(TOP_ROOT)/$(RC_TOP_SPEF) VIEW_SDC=$(TOP_ROOT)/constraints/obt_top.sdc \
+	    VIEW_SPEF=$(TOP_ROOT)/$(RC_TOP_SPEF) VIEW_SDC=$(TOP_ROOT)/$(TOP_SDC) \
 	        laypnr -exit -no_init -threads $(TOP_PNR_THREADS) $(TOP_ROOT)/flow/tile/views.tcl \
 	        > $(TOP_WORK)/views.new/views_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/views.new/views_$$corner.log; exit 1; }; \
 	done
-	mv $(TOP_WORK)/views.new/obt_top.lef $(TOP_WORK)/views.new/obt_top.box.lef
-	python3 $(TOP_ROOT)/scripts/abstract_outline.py --lef $(TOP_WORK)/views.new/obt_top.box.lef \
-		--out $(TOP_WORK)/views.new/obt_top.lef --die "$$(tclsh $(TOP_ROOT)/flow/top/outline.tcl $(TOP_TILE_LEF) die)"
+	mv $(TOP_WORK)/views.new/$(TOP_DESIGN).lef $(TOP_WORK)/views.new/$(TOP_DESIGN).box.lef
+	python3 $(TOP_ROOT)/scripts/abstract_outline.py --lef $(TOP_WORK)/views.new/$(TOP_DESIGN).box.lef \
+		--out $(TOP_WORK)/views.new/$(TOP_DESIGN).lef \
+		--die "$$(TOP_TILES=$(TOP_TILES) tclsh $(TOP_ROOT)/flow/top/outline.tcl $(TOP_TILE_LEF) die)"
 	rm -rf $(TOP_WORK)/views && mv $(TOP_WORK)/views.new $(TOP_WORK)/views
 
 # A DEF of every stage, for the sign-off checks and for the picture.
@@ -105,8 +112,8 @@ top-defs:
 
 top-probe:
 	mkdir -p $(TOP_WORK)/probe
-	cd $(TOP_WORK)/probe && TOP_PLATFORM=$(TOP_PLATFORM) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
-		TOP_SDC=$(TOP_ROOT)/constraints/obt_top.sdc TOP_THREADS=$(TOP_PNR_THREADS) TOP_PLACED=$(TOP_RESULTS)/3_place.odb \
+	cd $(TOP_WORK)/probe && TOP_TILES=$(TOP_TILES) TOP_PLATFORM=$(TOP_PLATFORM) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
+		TOP_SDC=$(TOP_ROOT)/$(TOP_SDC) TOP_THREADS=$(TOP_PNR_THREADS) TOP_PLACED=$(TOP_RESULTS)/3_place.odb \
 		laypnr -threads $(TOP_PNR_THREADS) -exit -no_splash $(TOP_ROOT)/flow/top/probe.tcl > probe.log 2>&1
 
 # The placed picture, and the routed one once the final DEF exists.
@@ -114,8 +121,8 @@ top-picture:
 	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_PLATFORM=$(TOP_PLATFORM) TOP_TILE_LEF=$(TOP_TILE_LEF) \
 		TOP_PICTURE_DEF=def/3_place.def TOP_PICTURE_NAME=placed \
 		openroad -exit -no_splash -gui $(TOP_ROOT)/flow/top/picture.tcl > picture.log 2>&1
-	if [ -f $(TOP_WORK)/final/obt_top.def ]; then cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_PLATFORM=$(TOP_PLATFORM) \
-		TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_PICTURE_DEF=final/obt_top.def TOP_PICTURE_NAME=routed \
+	if [ -f $(TOP_WORK)/final/$(TOP_DESIGN).def ]; then cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_PLATFORM=$(TOP_PLATFORM) \
+		TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_PICTURE_DEF=final/$(TOP_DESIGN).def TOP_PICTURE_NAME=routed \
 		openroad -exit -no_splash -gui $(TOP_ROOT)/flow/top/picture.tcl > picture_routed.log 2>&1; fi
 
 top-all: top-synth top-place top-defs top-probe top-picture
