@@ -1,14 +1,15 @@
 # FINAL EXTRACTION
 # Each level's routed layout extracted from its final DEF, as the sign-off extracts it (flow/common/final_rc.tcl).
-# The flow's last timing report (flow-timing) and the hand-off take these parasitics.
+# The flow's last timing report (flow-timing) and the hand-off take these parasitics. top-rc extracts the
+# top that TOP_DESIGN names (obt_top or obt_top16).
 RC_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 RC_CELL_LEFS := $(RC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL SRAM,$(RC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 RC_TILE_DEF ?= build/flow_tile/final/obt_tile.def
-RC_TOP_DEF ?= build/flow_top/final/obt_top.def
+RC_TOP_DEF ?= build/flow_$(TOP_LEVEL)/final/$(TOP_DESIGN).def
 RC_TILE_LEF ?= build/flow_tile/views/obt_tile.lef
 RC_TILE_SPEF := build/flow_tile/final/obt_tile.rc.spef
-RC_TOP_SPEF := build/flow_top/final/obt_top.rc.spef
+RC_TOP_SPEF := build/flow_$(TOP_LEVEL)/final/$(TOP_DESIGN).rc.spef
 
 # $(1) LEF files, $(2) DEF, $(3) SPEF
 final_rc = RC_LEFS="$(1)" RC_DEF=$(2) RC_RULES=$(RC_PLATFORM)/rcx_patterns.rules RC_SPEF=$(3).part \

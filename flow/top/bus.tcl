@@ -58,14 +58,38 @@ set band_density 0.5
 set band_clearance [expr {4 * $row_height}]
 set notch_x [dict get $geometry notch_x]
 
+# The names may carry the prefix of a wrapper's instance, as those of obt_top16 do (u_top.).
 set groups {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^u_dispatch\.g_bus\[(\d+)\]\.(node[01]_(data|slot)_q|u_bus[01]_gate)} $name -> group]} continue
+    if {![regexp {(?:^|\.)u_dispatch\.g_bus\[(\d+)\]\.(node[01]_(data|slot)_q|u_bus[01]_gate)} $name -> group]} continue
     dict lappend groups $group $inst
 }
 if {[dict size $groups] == 0} {
     error "no dispatch copies u_dispatch.g_bus\[*\] in the netlist"
+}
+
+# SKID REGISTERS
+# With sixteen tiles the farthest node pins lie about 430 um from the farthest dispatch copy. The skid
+# registers of both node ports are gathered in a band under the notch's inner corner, so that the long
+# pin runs fall in the port-to-skid cycle and the trunk to the copies starts from the middle of the die.
+# The band is TOP_SKID_WIDTH um wide, east of the west arm, at the spine's north edge.
+if {[info exists ::env(TOP_SKID_WIDTH)] && $::env(TOP_SKID_WIDTH) > 0} {
+    set skid {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {(?:^|\.)u_intake[01]\.(head|spare)_\w+_q} $name]} {
+            lappend skid $inst
+        }
+    }
+    if {[llength $skid] == 0} {
+        error "no skid registers u_intake*.head_* or spare_* in the netlist"
+    }
+    set skid_width $::env(TOP_SKID_WIDTH)
+    set skid_height [snap_up [expr {[cell_area $skid $dbu] / $skid_width / $band_density}] $row_height]
+    set skid_x [snap_up [expr {[dict get $geometry west_width] + 2.0}] [lindex $::top_site 0]]
+    set skid_y [expr {[dict get $geometry spine_high] - $band_clearance - $skid_height}]
+    fence skid $skid [list $skid_x $skid_y [expr {$skid_x + $skid_width}] [expr {$skid_y + $skid_height}]] $dbu
 }
 
 # RAY BUS AND CONFIGURATION
@@ -75,7 +99,7 @@ if {[dict size $groups] == 0} {
 set centre {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_ray_port\.bus_(data|slot|beat)_q\[|^u_config\..*\$_DFF} $name]} {
+    if {[regexp {(?:^|\.)u_ray_port\.bus_(data|slot|beat)_q\[|(?:^|\.)u_config\..*\$_DFF} $name]} {
         lappend centre $inst
     }
 }
@@ -245,6 +269,10 @@ dict for {key insts} $repeaters {
 # launch inverters were also tried fixed halfway between their two repeaters, in a band of their own. That
 # shortened the runs, but it stacked three runs a wire into the same few rows, and the global route's
 # horizontal overflow grew a hundredfold.
+# A south copy named in TOP_NORTH_COPIES lies at the spine's north edge instead, beside the skid
+# registers. With sixteen tiles the trunk to the third south copy otherwise ran along the south edge,
+# over the second copy and its link to the fourth column, and overflowed there by about 13,000 tracks.
+set north_copies [expr {[info exists ::env(TOP_NORTH_COPIES)] ? $::env(TOP_NORTH_COPIES) : {}}]
 dict for {group insts} $groups {
     set group_sites [lrange $sites [expr {4 * $group}] [expr {4 * $group + 3}]]
     set height [snap_up [expr {[cell_area $insts $dbu] / $tile_width / $band_density}] $row_height]
@@ -252,7 +280,9 @@ dict for {group insts} $groups {
     set column [expr {int(round($box_x / $pitch_x))}]
     set arm [expr {[lindex $group_sites 0 2] eq "R0" ? "south" : "west"}]
     set inner [expr {[dict get $band_top [list $arm $column]] + 2 * $row_height}]
-    if {$arm eq "south"} {
+    if {$group in $north_copies} {
+        set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $height}]
+    } elseif {$arm eq "south"} {
         set box_y [expr {[dict get $geometry spine_low] + $band_clearance + $inner}]
     } else {
         set box_y [expr {[dict get $geometry spine_high] - $band_clearance - $inner - $height}]

@@ -42,8 +42,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_FAST_LIB)
 # FLOORPLAN
 # The die is the L that flow/top/outline.tcl derives from the tile outline. The core follows the die
 # (but for one row under the notch), so the outer tiles and the west ports sit on the die edge.
-export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(TOP_TILE_LEF) die)
-export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(TOP_TILE_LEF) core)
+export TOP_TILES ?= 12
+export DIE_AREA := $(shell TOP_TILES=$(TOP_TILES) tclsh $(TOP_FLOW_DIR)/outline.tcl $(TOP_TILE_LEF) die)
+export CORE_AREA := $(shell TOP_TILES=$(TOP_TILES) tclsh $(TOP_FLOW_DIR)/outline.tcl $(TOP_TILE_LEF) core)
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/tiles.tcl
 export MACRO_PLACE_HALO = 1 1

@@ -13,7 +13,21 @@ set ::top_site {0.054 0.27}  ;# placement site, so that the die's edges fall on 
 # M2, M4 and M6 tracks below the edge stand 29, 44 and 56 nm from it, all clear. The south arm's edges
 # already fall clear of their tracks.
 set ::top_west_offset 0.254
-set ::top_columns_south 4
+
+# ARMS BY TILE COUNT
+# Twelve tiles fill four columns of the south arm, sixteen fill six. The west arm is the same in both.
+set ::top_tiles [expr {[info exists ::env(TOP_TILES)] && $::env(TOP_TILES) ne "" ? $::env(TOP_TILES) : 12}]
+# The sixteen-tile spine also carries the trunk to a third south copy and the node1 run to the skid
+# registers. Its first global route at 88 um overflowed by about 14,000 horizontal tracks, most of them
+# between the second and fourth south columns, so it stands 16 um higher.
+switch -- $::top_tiles {
+    12 { set ::top_columns_south 4 }
+    16 { set ::top_columns_south 6; set ::top_spine 104.0 }
+    default { error "outline.tcl: no floorplan for $::top_tiles tiles" }
+}
+if {[info exists ::env(TOP_SPINE)] && $::env(TOP_SPINE) ne ""} {
+    set ::top_spine $::env(TOP_SPINE)
+}
 set ::top_rows_south 2
 set ::top_columns_west 2
 set ::top_rows_west 2

@@ -25,6 +25,7 @@ report_wns > placed_wns.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
     -digits 1 > placed_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > placed_hold.txt
+source [file join [file dirname [info script]] trunk_report.tcl]
 
 # PORT PATHS
 # res0_ready and res1_ready must reach only the output stages, and ray_config must never reach ray_ready.

@@ -62,12 +62,23 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_coun
 
 # TILE CHAINS
 # Chain 2k+b takes the SCAN_TILE_FLOPS top flops nearest to tile k's scan_in[b] pin, farthest first, so
-# that the chain ends beside the pin.
+# that the chain ends beside the pin. Where every chain passes a tile (SCAN_TILE_FLOPS = share), chain c
+# takes the c-th of equal shares of all top flops instead, which leaves none over.
 set free [lsort -integer -index 0 $flops]
 set order {}
+set share [expr {$::env(SCAN_TILE_FLOPS) eq "share"}]
+if {$share && $chain_count != 2 * [dict size $tiles]} {
+    error "scan: equal shares need one tile chain a scan chain, not [dict size $tiles] tiles for $chain_count chains"
+}
+set flop_count [llength $flops]
 dict for {index tile} [lsort -stride 2 -integer -index 0 $tiles] {
     for {set bit 0} {$bit < 2} {incr bit} {
         set chain [expr {2 * $index + $bit}]
+        if {$share} {
+            set take [expr {($chain + 1) * $flop_count / $chain_count - $chain * $flop_count / $chain_count}]
+        } else {
+            set take $::env(SCAN_TILE_FLOPS)
+        }
         lassign [[$tile findITerm "scan_in\[$bit\]"] getAvgXY] found pin_x pin_y
         set ranked {}
         foreach flop $free {
@@ -75,8 +86,8 @@ dict for {index tile} [lsort -stride 2 -integer -index 0 $tiles] {
             lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] {*}$flop]
         }
         set ranked [lsort -integer -index 0 $ranked]
-        set taken [lrange $ranked 0 [expr {$::env(SCAN_TILE_FLOPS) - 1}]]
-        set free [lmap entry [lrange $ranked $::env(SCAN_TILE_FLOPS) end] { lrange $entry 1 end }]
+        set taken [lrange $ranked 0 [expr {$take - 1}]]
+        set free [lmap entry [lrange $ranked $take end] { lrange $entry 1 end }]
         dict set order $chain flops [lmap entry [lsort -integer -decreasing -index 0 $taken] { lindex $entry 3 }]
         dict set order $chain tile [list $tile $bit]
     }
@@ -88,8 +99,11 @@ dict for {index tile} [lsort -stride 2 -integer -index 0 $tiles] {
 set strip [expr {int($::env(SCAN_STRIP_WIDTH) * $dbu)}]
 set first_top [expr {2 * [dict size $tiles]}]
 set top_chains [expr {$chain_count - $first_top}]
+if {$top_chains == 0 && [llength $free] > 0} {
+    error "scan: [llength $free] top flops left over with no chain without a tile"
+}
 set free [lsort -integer -index 0 $free]
-set size [expr {int(ceil([llength $free] / double($top_chains)))}]
+set size [expr {$top_chains ? int(ceil([llength $free] / double($top_chains))) : 0}]
 for {set chain $first_top} {$chain < $chain_count} {incr chain} {
     set group [lrange $free [expr {($chain - $first_top) * $size}] [expr {($chain - $first_top + 1) * $size - 1}]]
     set west [lindex $group 0 0]
