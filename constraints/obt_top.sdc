@@ -92,7 +92,7 @@ if {$mode eq "shift"} {
 
     # scan_out is sampled only while scan_en is high (Parinacota-OBT interface, section Scan), and shift
     # times it against its 2.0 ns budget. With scan_en low each bit follows the last flop of its chain and
-    # carries no function data. The RTL holds it at 0, as the 16-tile bench asserts (tb/obt_tb_tiles16.sv),
+    # carries no function data. The RTL holds it at 0, as the 16-tile bench asserts (tb/obt_tb16.sv, +scan_hold),
     # and a 400 ps budget would miss by 113 ps at FF to 533 ps at SS going by the shift slack of these paths.
     set_false_path -to [get_ports scan_out*]
 }

@@ -181,6 +181,15 @@ module obt_bench
     return tag[2:0] > 3'd5 || int'(tag[6:3]) >= TILES;
   endfunction
 
+  // A reserved tag of result group 1 for the directed cases. Below sixteen tiles it names missing tile
+  // TILES + n; at sixteen make_tag would wrap that to tile n of group 0, so it names reserved slot 6 or 7 of
+  // tile 8 + n instead.
+  function automatic logic [6:0] group1_reserved_tag(int n, int slot);
+    if (TILES < 16)
+      return make_tag(TILES + n, slot);
+    return make_tag(8 + n, 6 + slot % 2);
+  endfunction
+
   function automatic logic [6:0] random_reserved_tag();
     int tile;
     tile = rand_range(0, 15);
@@ -1165,7 +1174,7 @@ module obt_bench
     // Reserved nodes on both ports in the packet's cycle and one cycle before it, block idle
     for (int lead = 0; lead < 2; lead++) begin
       held[0] = push_node(0, make_tag(3, 6), {18{rand32()}}, cycle + 2);
-      held[1] = push_node(1, make_tag(TILES, 2), {18{rand32()}}, cycle + 2);
+      held[1] = push_node(1, group1_reserved_tag(0, 2), {18{rand32()}}, cycle + 2);
       packet = push_config(fp32(lead ? 6.0 : 7.0), 1'b1, 1'b1, cycle + 2 + lead);
       literal[held[0]] = {8'h00, Identity, lead ? fp32(7.0) : PlusInf};
       literal[held[1]] = {8'h00, Identity, lead ? fp32(7.0) : PlusInf};
@@ -1184,13 +1193,13 @@ module obt_bench
     res_ready_mode = 1;
     tick(2);
     held[0] = push_node(0, make_tag(2, 6), {18{rand32()}});
-    held[1] = push_node(1, make_tag(TILES + 1, 3), {18{rand32()}});
+    held[1] = push_node(1, group1_reserved_tag(1, 3), {18{rand32()}});
     held[2] = push_node(0, make_tag(7, 7), {18{rand32()}});
     // Eleven results per group are more than the merge and output registers hold, so some stay in the
     // responders. With only two, both had left them and the packet was rightly applied at once.
     for (int k = 0; k < 8; k++) begin
       void'(push_node(0, make_tag(k, 6 + k % 2), {18{rand32()}}));
-      void'(push_node(1, make_tag(TILES + k % 4, k % 6), {18{rand32()}}));
+      void'(push_node(1, group1_reserved_tag(k % 4, k % 6), {18{rand32()}}));
     end
     tick(30);
     packet = push_config(fp32(-2.5), 1'b1, 1'b1);

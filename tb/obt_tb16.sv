@@ -1,6 +1,7 @@
-// Top-level bench of the box tester built with sixteen tiles.
+// Top-level bench of the sixteen-tile box tester, obt_top16. The design keeps its own parameters; only the
+// bench is told the tile count.
 
-module obt_tb_tiles16;
+module obt_tb16;
 
   logic         clk;
   logic         rst_n;
@@ -33,9 +34,7 @@ module obt_tb_tiles16;
   logic [31:0]  scan_in;
   logic [31:0]  scan_out;
 
-  obt_top #(
-    .TILES (16)
-  ) dut (
+  obt_top16 dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .node0_valid (node0_valid),
@@ -75,11 +74,16 @@ module obt_tb_tiles16;
   // SCAN OUTPUT IN FUNCTION MODE
   // The RTL drives no function data onto scan_out, so with scan_en low the port must hold its value. The
   // check runs on the RTL alone, because in the stitched netlist each bit follows the last flop of its chain.
+  // The sign-off runs this bench on that netlist as well, with the design's plusargs, so the check waits for
+  // +scan_hold, which tests/run_tiles16.sh gives to each of its runs on the RTL.
   logic [31:0] scan_out_seen;
   bit          scan_out_started = 1'b0;
+  bit          scan_hold;
+
+  initial scan_hold = $test$plusargs("scan_hold");
 
   always @(posedge clk) begin
-    if (scan_en === 1'b0) begin
+    if (scan_hold && scan_en === 1'b0) begin
       if (scan_out_started && scan_out !== scan_out_seen)
         bench.fail($sformatf("scan_out changed from %h to %h with scan_en low", scan_out_seen, scan_out));
       scan_out_seen = scan_out;
