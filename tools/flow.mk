@@ -107,6 +107,7 @@ tile-final: $(TILE_FINAL)/obt_tile.def
 $(TILE_FINAL)/obt_tile.def: $(TILE_BUILD)/obt_tile.route.def
 	rm -rf $(TILE_FINAL) && mkdir -p $(TILE_FINAL)
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/obt_tile.gds
+	python3 $(PROJECT_ROOT)/scripts/gds_stamp.py $(TILE_FINAL)/obt_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/obt_tile.v
 	cp $(TILE_RESULTS)/6_final.def $@
 
