@@ -77,6 +77,7 @@ top-route: top-grt
 	mkdir -p $(TOP_WORK)/final
 	cp $(TOP_WORK)/def/6_final.def $(TOP_WORK)/final/$(TOP_DESIGN).def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final/$(TOP_DESIGN).gds
+	python3 $(TOP_ROOT)/scripts/gds_stamp.py $(TOP_WORK)/final/$(TOP_DESIGN).gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final/$(TOP_DESIGN).v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final/$(TOP_DESIGN).spef
 
@@ -85,8 +86,13 @@ top-route: top-grt
 # final extraction (top-rc), with the tiles read through their view of the same corner. The abstract comes out as the die's box, obstructed on every
 # layer and with the supply's cut ends as pins, so it is cut to the L with an OVERLAP polygon and its
 # supply pins kept on M9.
+# The shift views (obt_top_shift_SS.lib beside obt_top_SS.lib) are written the same way with the constraints
+# in shift mode, again one corner a session, because a session with several corners loaded gives the fast
+# view the slow delays. Their library is named TOP_DESIGN_shift_CORNER, and the abstract that the SS
+# session writes again is dropped.
 top-views:
 	@test -f $(TOP_ROOT)/$(RC_TOP_SPEF) || { echo "top-views: no $(RC_TOP_SPEF); run make top-rc"; exit 1; }
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-views: missing $(TOP_RESULTS)/6_final.odb"; exit 1; }
 	rm -rf $(TOP_WORK)/views.new && mkdir -p $(TOP_WORK)/views.new
 	for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner VIEW_DESIGN=$(TOP_DESIGN) VIEW_DIR=$(TOP_WORK)/views.new PLATFORM_DIR=$(TOP_PLATFORM) \
@@ -95,6 +101,14 @@ top-views:
 	        laypnr -exit -no_init -threads $(TOP_PNR_THREADS) $(TOP_ROOT)/flow/tile/views.tcl \
 	        > $(TOP_WORK)/views.new/views_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/views.new/views_$$corner.log; exit 1; }; \
 	done
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=$(TOP_DESIGN)_shift VIEW_DIR=$(TOP_WORK)/views.new PLATFORM_DIR=$(TOP_PLATFORM) \
+	    VIEW_MACRO_LIBS="$(TOP_VIEWS)/obt_tile_CORNER.lib" SIGNOFF_MODE=shift VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(TOP_ROOT)/$(RC_TOP_SPEF) VIEW_SDC=$(TOP_ROOT)/$(TOP_SDC) \
+	        laypnr -exit -no_init -threads $(TOP_PNR_THREADS) $(TOP_ROOT)/flow/tile/views.tcl \
+	        > $(TOP_WORK)/views.new/views_shift_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/views.new/views_shift_$$corner.log; exit 1; }; \
+	done
+	rm $(TOP_WORK)/views.new/$(TOP_DESIGN)_shift.lef
 	mv $(TOP_WORK)/views.new/$(TOP_DESIGN).lef $(TOP_WORK)/views.new/$(TOP_DESIGN).box.lef
 	python3 $(TOP_ROOT)/scripts/abstract_outline.py --lef $(TOP_WORK)/views.new/$(TOP_DESIGN).box.lef \
 		--out $(TOP_WORK)/views.new/$(TOP_DESIGN).lef \
@@ -150,9 +164,10 @@ top-ir-probe:
 # NETLISTS WITH SUPPLY PINS
 # For the hand-off, beside the flow's netlists without them.
 pg-netlists:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "pg-netlists: missing $(TOP_RESULTS)/6_final.odb"; exit 1; }
 	LAYOUT_ODB=$(TOP_ROOT)/build/flow_tile/orfs/results/asap7/obt_tile/base/6_final.odb \
 	LAYOUT_NETLIST=$(TOP_ROOT)/build/flow_tile/final/obt_tile.pg.v \
 		laypnr -exit -no_init -threads 1 $(TOP_ROOT)/tools/pg_netlist.tcl > $(TOP_ROOT)/build/flow_tile/final/pg_netlist.log 2>&1
-	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_NETLIST=$(TOP_WORK)/final/obt_top.pg.v \
+	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_NETLIST=$(TOP_WORK)/final/$(TOP_DESIGN).pg.v \
 		laypnr -exit -no_init -threads 1 $(TOP_ROOT)/tools/pg_netlist.tcl > $(TOP_WORK)/final/pg_netlist.log 2>&1
-	grep -c "\.VDD(VDD)" $(TOP_WORK)/final/obt_top.pg.v $(TOP_ROOT)/build/flow_tile/final/obt_tile.pg.v
+	grep -c "\.VDD(VDD)" $(TOP_WORK)/final/$(TOP_DESIGN).pg.v $(TOP_ROOT)/build/flow_tile/final/obt_tile.pg.v
