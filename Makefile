@@ -93,9 +93,37 @@ pictures: tile-image tile-routed-image top-picture
 	convert build/flow_top/routed.png -resize 600x600 doc/images/obt_top_routed.png
 
 # TOP FLOORPLAN TARGETS ON THE ROUTED LAYOUT
+# Each top has targets of its own: the notch's share of the bounding box, the largest bounding box and, for
+# obt_top16, the west pins within the spine. The settings of obt_top16 are those of obt_top with its own
+# file read over them.
+CHECK_FLOORPLAN_TOP := --config flow/top/config.mk --max-area 214000
+CHECK_FLOORPLAN_TOP16 := --config flow/top/config.mk --config flow/top16/config.mk --tiles 16 --notch-share 0.22 0.28 \
+	--max-area 335000 --west-in-spine
+CHECK_FLOORPLAN_TARGETS ?= $(if $(filter obt_top16,$(TOP_DESIGN)),$(CHECK_FLOORPLAN_TOP16),$(CHECK_FLOORPLAN_TOP))
+CHECK_FLOORPLAN_DEF ?= build/flow_$(TOP_LEVEL)/final/$(TOP_DESIGN).def
+
+.PHONY: top-final-checks16 top-final-checks-broken handoff16
+
 top-final-checks:
-	python3 scripts/check_top_floorplan.py --def build/flow_top/final/obt_top.def --config flow/top/config.mk \
-		--lef build/flow_tile/views/obt_tile.lef
+	python3 scripts/check_top_floorplan.py --def $(CHECK_FLOORPLAN_DEF) --lef build/flow_tile/views/obt_tile.lef \
+		$(CHECK_FLOORPLAN_TARGETS)
+
+top-final-checks16:
+	$(MAKE) --no-print-directory top-final-checks TOP_DESIGN=obt_top16
+
+# A small DEF of sixteen tiles with a narrow notch, 12 um channels and a ray pin above the spine must fail on
+# those four rows alone.
+CHECK_FLOORPLAN_BAD := build/checks16/top_floorplan_bad.txt
+
+top-final-checks-broken:
+	mkdir -p $(dir $(CHECK_FLOORPLAN_BAD))
+	! python3 scripts/check_top_floorplan.py --def tests/cases/floorplan/obt_top16_bad.def \
+		--lef tests/cases/lef/obt_tile_size.lef $(CHECK_FLOORPLAN_TOP16) > $(CHECK_FLOORPLAN_BAD)
+	grep '^FAIL notch share: 16.4% .*(range 22% to 28%)' $(CHECK_FLOORPLAN_BAD)
+	grep '^FAIL bounding box: 338,891 um2 (maximum 335,000)' $(CHECK_FLOORPLAN_BAD)
+	grep '^FAIL channels: widest channel between tiles 12.00 um' $(CHECK_FLOORPLAN_BAD)
+	grep "^FAIL pin sides: .*'ray_data\[0\]', '(0.1, 339.6) outside the spine" $(CHECK_FLOORPLAN_BAD)
+	test "$$(grep -c '^FAIL' $(CHECK_FLOORPLAN_BAD))" = 4
 
 # HAND-OFF VIEWS
 # GDS, abstract, one timing view a corner, netlist, parasitics of the final extraction and constraints of each
@@ -119,7 +147,30 @@ handoff: pg-netlists
 	cp build/flow_top/final/obt_top.gds build/flow_top/final/obt_top.v \
 		build/flow_top/views/obt_top.lef build/flow_top/views/obt_top_SS.lib build/flow_top/views/obt_top_TT.lib \
 		build/flow_top/views/obt_top_FF.lib constraints/obt_top.sdc $(HANDOFF)/obt_top/
+	cp build/flow_top/views/obt_top_shift_SS.lib build/flow_top/views/obt_top_shift_TT.lib \
+		build/flow_top/views/obt_top_shift_FF.lib $(HANDOFF)/obt_top/
 	ls -l $(HANDOFF)/obt_tile $(HANDOFF)/obt_top
+
+# The sixteen-tile top goes to a folder of its own beside the release's, with the same files as obt_top. Its
+# tile is the one in build/handoff/obt_tile. Every input is looked for first, so that a missing one stops the
+# copy before it starts.
+HANDOFF16 := build/handoff16
+HANDOFF16_FILES := build/flow_top16/final/obt_top16.gds build/flow_top16/final/obt_top16.v \
+	build/flow_top16/final/obt_top16.rc.spef build/flow_top16/views/obt_top16.lef \
+	$(foreach view,obt_top16 obt_top16_shift,$(foreach corner,SS TT FF,build/flow_top16/views/$(view)_$(corner).lib)) \
+	build/flow_timing/obt_top16/func_SS.sdc build/flow_timing/obt_top16/shift_SS.sdc
+
+handoff16:
+	@for file in $(HANDOFF16_FILES); do test -f $$file || { echo "handoff16: missing $$file"; exit 1; }; done
+	$(MAKE) --no-print-directory pg-netlists TOP_DESIGN=obt_top16
+	rm -rf $(HANDOFF16) && mkdir -p $(HANDOFF16)/obt_top16
+	for mode in func shift; do \
+		cp build/flow_timing/obt_top16/$${mode}_SS.sdc $(HANDOFF16)/obt_top16/obt_top16_$$mode.sdc || exit 1; \
+	done
+	cp build/flow_top16/final/obt_top16.rc.spef $(HANDOFF16)/obt_top16/obt_top16.spef
+	cp constraints/obt_top.sdc $(HANDOFF16)/obt_top16/obt_top16.sdc
+	cp $(filter-out %.sdc %.rc.spef,$(HANDOFF16_FILES)) build/flow_top16/final/obt_top16.pg.v $(HANDOFF16)/obt_top16/
+	ls -l $(HANDOFF16)/obt_top16
 
 # WHOLE SIGN-OFF
 # Both levels from the checkout to GDS, each level's whole sign-off run and the own checks.

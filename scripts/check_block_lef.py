@@ -113,8 +113,10 @@ class Lef:
         return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
 
 
-def outline_value(tile_lef, shape):
-    result = subprocess.run(["tclsh", OUTLINE, tile_lef, shape], capture_output=True, text=True, timeout=60)
+def outline_value(tile_lef, shape, tiles):
+    environment = dict(os.environ, TOP_TILES=str(tiles))
+    result = subprocess.run(["tclsh", OUTLINE, tile_lef, shape], capture_output=True, text=True, timeout=60,
+                            env=environment)
     if result.returncode != 0:
         raise LefError(f"outline.tcl {shape}: {result.stderr.strip().splitlines()[-1:] or result.returncode}")
     return [float(value) for value in result.stdout.split()]
@@ -233,6 +235,7 @@ def main():
     parser.add_argument("--lef", required=True, help="the block's abstract")
     parser.add_argument("--tile-lef", required=True, help="the tile's abstract, from which outline.tcl derives the die")
     parser.add_argument("--macro", default="obt_top")
+    parser.add_argument("--tiles", type=int, default=12, help="tile count of the floorplan (TOP_TILES of outline.tcl)")
     options = parser.parse_args()
     for path in (options.lef, options.tile_lef):
         if not os.path.isfile(path):
@@ -240,8 +243,9 @@ def main():
             return 2
     try:
         lef = Lef(options.lef, options.macro)
-        die = outline_value(options.tile_lef, "die")
-        spine = outline_value(options.tile_lef, "spine_low") + outline_value(options.tile_lef, "spine_high")
+        die = outline_value(options.tile_lef, "die", options.tiles)
+        spine = outline_value(options.tile_lef, "spine_low", options.tiles) + \
+            outline_value(options.tile_lef, "spine_high", options.tiles)
     except (LefError, OSError, subprocess.TimeoutExpired) as error:
         print(f"FAIL input: {error}")
         return 2

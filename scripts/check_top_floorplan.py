@@ -64,18 +64,26 @@ def bit_of(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings; a later file overrides an earlier one, as an include does")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tiles", type=int, default=12)
+    parser.add_argument("--notch-share", type=float, nargs=2, default=NOTCH_SHARE, metavar=("LOW", "HIGH"),
+                        help="share of the bounding box that the notch takes")
+    parser.add_argument("--max-area", type=float, help="largest bounding box in um2")
+    parser.add_argument("--west-in-spine", action="store_true",
+                        help="the west edge's pins must lie between the south arm and the notch")
     options = parser.parse_args()
-    for path in (options.layout, options.config, options.lef):
+    for path in [options.layout, options.lef] + options.config:
         if not os.path.isfile(path):
             print(f"FAIL input: {path} is missing")
             return 2
 
     checks = Checks()
     layout = Def(options.layout)
-    settings = read_config(options.config)
+    settings = {}
+    for path in options.config:
+        settings.update(read_config(path))
 
     # OUTLINE
     points = die_polygon(options.layout)
@@ -85,8 +93,15 @@ def main():
         return 1
     notch_x, notch_y, width, height = notch
     share = (width - notch_x) * (height - notch_y) / (width * height)
-    checks.report("notch share", NOTCH_SHARE[0] <= share <= NOTCH_SHARE[1],
-                  f"{share:.1%} of the {width:.1f} x {height:.1f} um box, northeast")
+    low, high = options.notch_share
+    checks.report("notch share", low <= share <= high,
+                  f"{share:.1%} of the {width:.1f} x {height:.1f} um box, northeast"
+                  + ("" if options.notch_share == NOTCH_SHARE else f" (range {low:.0%} to {high:.0%})"))
+    area = width * height
+    if options.max_area is None:
+        print(f"INFO bounding box: {area:,.0f} um2, no maximum given")
+    else:
+        checks.report("bounding box", area <= options.max_area, f"{area:,.0f} um2 (maximum {options.max_area:,.0f})")
 
     # TILES
     tiles = {name: entry for name, entry in layout.components.items() if entry[0] == "obt_tile"}
@@ -124,6 +139,8 @@ def main():
     checks.report("notch clear", not inside, f"{len(inside)} cells in the notch" + (f", such as {inside[0]}" if inside else ""))
 
     # PINS
+    # The spine runs from the top of the south arm to the notch's south edge.
+    spine_low = max((entry[3] + tile_height for entry in south.values()), default=0.0)
     misplaced = []
     for name, shapes in layout.pins.items():
         if not shapes:
@@ -139,6 +156,8 @@ def main():
         elif name.startswith(WEST_PORTS):
             if x > EDGE_TOLERANCE:
                 misplaced.append((name, f"({x:.1f}, {y:.1f}) not on the west edge"))
+            elif options.west_in_spine and not spine_low <= y <= notch_y:
+                misplaced.append((name, f"({x:.1f}, {y:.1f}) outside the spine ({spine_low:.1f} to {notch_y:.1f})"))
         elif name == "clk":
             if abs(x - notch_x) + abs(y - notch_y) > CLOCK_REACH:
                 misplaced.append((name, f"({x:.1f}, {y:.1f}) not at the notch's inner corner"))

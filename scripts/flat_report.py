@@ -108,7 +108,7 @@ def read_session(path, mode, corner, problems):
     return session
 
 
-def read_reference(folder, mode, corner, figures, problems):
+def read_reference(folder, mode, corner, figures, problems, tile_prefix=""):
     """The top's sign-off figures for one session: worst slacks from report.json, the rest from sta.tsv."""
     found = {}
     for key, name in (("setup wns", "setup_slack_%s_%s_ns"), ("hold wns", "hold_slack_%s_%s_ns"),
@@ -134,7 +134,7 @@ def read_reference(folder, mode, corner, figures, problems):
                 continue
             slack = float(fields[4])
             slacks[fields[1]].append(slack)
-            if not fields[5].startswith("g_tile"):
+            if not fields[5].startswith(tile_prefix + "g_tile"):
                 top[fields[1]].append(slack)
     for check, side in (("setup", "max"), ("hold", "min")):
         if not slacks[side]:
@@ -179,11 +179,11 @@ def path_rows(paths, mark_crossing):
     return rows
 
 
-def write_report(sessions, reference, reference_folder, out):
+def write_report(sessions, reference, reference_folder, out, design="obt_top"):
     first = sessions[(MODES[0], CORNERS[0])]
     wires = first.found["session"]["wires"]
     tiles = first.found["netlist obt_tile"]
-    lines = heading("Flat timing of obt_top", "=")
+    lines = heading("Flat timing of %s" % design, "=")
     lines.append("The top netlist (%s) is linked with the tile netlist (%s) in each of its %d tile instances, and "
                  "every tile copy reads the tile's SPEF under its instance path." % (
                      literal(first.found["netlist top"]), literal(tiles["file"]), tiles["instances"]))
@@ -271,10 +271,13 @@ def write_report(sessions, reference, reference_folder, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Tables of the flat timing sessions of obt_top.")
+    parser = argparse.ArgumentParser(description="Tables of the flat timing sessions of a top.")
     parser.add_argument("--logs", required=True, help="folder with MODE_CORNER.log of each session")
     parser.add_argument("--reference", help="sign-off output folder of the top, for the comparison")
     parser.add_argument("--final", action="store_true", help="refuse estimated wires and require --reference")
+    parser.add_argument("--design", default="obt_top", help="top module, for the title")
+    parser.add_argument("--tiles", type=int, help="tile instances that every session must have linked")
+    parser.add_argument("--tile-prefix", default="", help="prefix of the tile instances (u_top. in obt_top16)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.final and not args.reference:
@@ -292,6 +295,9 @@ def main():
             header = session.found.get("session")
             if args.final and header and header["wires"] != "extracted":
                 problems.append("%s: wires %s, not extracted" % (path, header["wires"]))
+            tiles = session.found.get("netlist obt_tile")
+            if args.tiles is not None and tiles and tiles["instances"] != args.tiles:
+                problems.append("%s: %d tiles, not %d" % (path, tiles["instances"], args.tiles))
 
     reference = None
     if args.reference and not problems:
@@ -302,13 +308,13 @@ def main():
                 figures = json.load(handle)["figures"]
         except (OSError, ValueError, KeyError) as error:
             problems.append("%s: %s" % (report, error))
-        reference = {key: read_reference(args.reference, *key, figures, problems) for key in sessions}
+        reference = {key: read_reference(args.reference, *key, figures, problems, args.tile_prefix) for key in sessions}
 
     if problems:
         for problem in problems:
             print("flat report: " + problem, file=sys.stderr)
         sys.exit(1)
-    write_report(sessions, reference, args.reference, args.out)
+    write_report(sessions, reference, args.reference, args.out, args.design)
     print("flat report: %s" % args.out)
 
 

@@ -893,6 +893,95 @@ def command_check(arguments):
     return 0 if failed == 0 else 1
 
 
+# STITCH TABLE
+
+def read_table(path):
+    if not os.path.isfile(path):
+        raise Failure(f"no chain order file {path}")
+    rows = []
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        columns = ["chain", "position", "instance", "scan_in", "scan_out", "length"]
+        if header != columns:
+            raise Failure(f"{path}: header is not {' '.join(columns)}")
+        for number, line in enumerate(handle, 2):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6 or not fields[0].isdigit() or not fields[1].isdigit() or not fields[5].isdigit():
+                raise Failure(f"{path}:{number}: cannot read {line.strip()!r}")
+            rows.append((fields[2], fields[3], int(fields[5])))
+    if not rows:
+        raise Failure(f"{path}: no rows")
+    return rows
+
+
+def counted(number, unit):
+    return f"{number} {unit}" + ("" if number == 1 else "s")
+
+
+def command_table(arguments):
+    if not os.path.isfile(arguments.netlist):
+        raise Failure(f"no file {arguments.netlist}")
+    modules = {module.name: module for module in Parser(arguments.netlist).modules()}
+    if arguments.top not in modules:
+        raise Failure(f"module {arguments.top} is not in {arguments.netlist}")
+    instances = {instance.name: instance for instance in modules[arguments.top].instances}
+    flops = {name for name, instance in instances.items() if instance.cell.startswith(arguments.flop_prefix)}
+    if not flops:
+        raise Failure(f"{arguments.top} has no {arguments.flop_prefix}* flop")
+    rows = read_table(arguments.chains)
+
+    # A row of length 1 is a top flop, a longer one a chain through a block, named by its scan_in bit.
+    uses = {name: 0 for name in flops}
+    strangers = []
+    chains = {}
+    faults = []
+    for name, pin, length in rows:
+        if length == 1:
+            if name in uses:
+                uses[name] += 1
+            else:
+                strangers.append(name)
+            continue
+        instance = instances.get(name)
+        bus = re.sub(r"\[\d+\]$", "", pin)
+        bit = bit_index(pin)
+        if instance is None:
+            faults.append(f"{name} is not in the netlist")
+        elif name in flops or bus not in instance.pins or bit is None or bit >= len(instance.pins[bus][0]):
+            faults.append(f"{name} has no pin {pin}")
+        elif (name, bit) in chains:
+            faults.append(f"{name} {pin} listed twice")
+        else:
+            chains[name, bit] = length
+    for name, instance in instances.items():
+        if name in flops or "scan_in" not in instance.pins:
+            continue
+        for bit in range(len(instance.pins["scan_in"][0])):
+            if (name, bit) not in chains:
+                faults.append(f"{name} scan_in[{bit}] not listed")
+
+    twice = sorted(name for name, number in uses.items() if number > 1)
+    missing = sorted(name for name, number in uses.items() if number == 0)
+    flop_rows = sum(1 for row in rows if row[2] == 1)
+    print(f"SCAN TABLE {arguments.top}: {len(flops)} {arguments.flop_prefix} flops in {arguments.netlist}, "
+          f"{flop_rows} flop rows and {len(rows) - flop_rows} tile chain rows in {arguments.chains}")
+    results = [("listed twice", twice, "flop"), ("not listed", missing, "flop"),
+               ("no scan flop", strangers, "row"), ("tile chains", faults, "fault")]
+    for rule, found, unit in results:
+        detail = counted(len(found), unit) + (f", such as {found[0]}" if found else "")
+        print(f"{'FAIL' if found else 'PASS'} {rule}: {detail}")
+    failed = any(found for _, found, _ in results)
+    print(f"SCAN TABLE {'FAIL' if failed else 'PASS'} {arguments.top}")
+    return 1 if failed else 0
+
+
+def bit_index(pin):
+    match = re.search(r"\[(\d+)\]$", pin)
+    return int(match.group(1)) if match else None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift (flush) test of a gate-level netlist.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -909,11 +998,18 @@ def main():
     check.add_argument("--out", required=True)
     check.add_argument("--log", required=True)
     check.add_argument("--expect-fail", type=int, help="pass only when exactly this chain fails")
+    table = commands.add_parser("table", help="check that the chain order file lists every scan flop once")
+    table.add_argument("--netlist", required=True, help="stitched netlist of the top, blocks as black boxes")
+    table.add_argument("--top", required=True)
+    table.add_argument("--chains", required=True, help="chain order file of the top module")
+    table.add_argument("--flop-prefix", default="SDFH", help="cell name prefix of the scan flops")
     arguments = parser.parse_args()
     try:
         if arguments.command == "bench":
             command_bench(arguments)
             return 0
+        if arguments.command == "table":
+            return command_table(arguments)
         return command_check(arguments)
     except Failure as error:
         print(f"SCAN FAIL: {error}")

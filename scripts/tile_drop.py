@@ -186,6 +186,7 @@ def main():
     parser.add_argument("--limits", required=True, action="append",
                         help="TOML with limits.ir_drop_pct; the shares of every level given add up to the limit of the sum")
     parser.add_argument("--master", default="obt_tile")
+    parser.add_argument("--tiles", type=int, help="tile instances that the top DEF must hold")
     parser.add_argument("--edge-tolerance", type=float, default=1.0, help="um between a tile and a die edge it touches")
     options = parser.parse_args()
 
@@ -193,6 +194,8 @@ def main():
         shares = [read_limit(path) for path in options.limits]
         limit = sum(shares)
         die, tiles = read_tiles(options.layout, options.master)
+        if options.tiles is not None and len(tiles) != options.tiles:
+            raise InputError(f"{options.layout}: {len(tiles)} instances of {options.master}, expected {options.tiles}")
         size, pins = read_pins(options.lef, options.master)
         supply = read_supply(options.top_ir)
         tile_supply = read_supply(options.tile_ir)

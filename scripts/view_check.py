@@ -79,6 +79,8 @@ class Liberty:
     def __init__(self, path):
         with open(path) as handle:
             self.text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
+        library = re.search(r"\blibrary\s*\(\s*\"?([^\s\")]+)", self.text)
+        self.name = library.group(1) if library else None
         self.templates = {}
         for name, body in groups(self.text, "lu_table_template"):
             variables = re.findall(r"variable_(\d)\s*:\s*(\w+)", body)
@@ -170,7 +172,9 @@ def pessimism(kind, difference):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True, help="folder of the flat sessions' port tables")
-    parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH of the block's func view")
+    parser.add_argument("--mode", choices=("func", "shift"), default="func",
+                        help="mode of the views and of the compared sessions")
+    parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH of the block's view in that mode")
     parser.add_argument("--delay-derate", nargs=2, type=float, metavar=("EARLY", "LATE"), default=(1.0, 1.0),
                         help="cell-delay derates that the chip's timer puts on the view's clock-to-output arcs")
     parser.add_argument("--detail", help="every arc, as a table")
@@ -185,9 +189,12 @@ def main():
             if not os.path.isfile(path):
                 raise InputError(f"{path} is missing")
             views[corner] = Liberty(path)
+            # The shift views are the libraries named *_shift_CORNER, so a view of the other mode is refused.
+            if views[corner].name is None or views[corner].name.endswith(f"_shift_{corner}") != (options.mode == "shift"):
+                raise InputError(f"{path}: library {views[corner].name} is no {options.mode} view at {corner}")
         for row in rows:
             row["view"] = row["written"] = None
-            if row["mode"] == "func":
+            if row["mode"] == options.mode:
                 if row["corner"] not in views:
                     raise InputError(f"no view given for corner {row['corner']}")
                 row["written"] = view_figure(views[row["corner"]], row)
@@ -228,7 +235,7 @@ def main():
 
     header = ("mode", "port", "arc", "corner", "view ps", "timed ps", "flat ps", "timed - flat")
     print(rst_table(header, [line[:4] + tuple(show(value) for value in line[4:]) for line in lines]))
-    missing = [line for line in lines if line[0] == "func" and (line[5] is None) != (line[6] is None)]
+    missing = [line for line in lines if line[0] == options.mode and (line[5] is None) != (line[6] is None)]
     if missing:
         print(f"{len(missing)} arcs on one side only, such as {missing[0][1]} {missing[0][2]} {missing[0][3]}")
     if worst:
@@ -240,16 +247,19 @@ def main():
         print(f"{len(optimistic)} of {sum(line[7] is not None for line in lines)} compared arcs optimistic in the view")
     if options.out:
         with open(options.out, "w") as handle:
-            handle.write(pivot(lines))
+            handle.write(pivot(lines, options.mode))
+    if not any(line[0] == options.mode and line[7] is not None for line in lines):
+        print(f"FAIL no arc compared in {options.mode}")
+        return 1
     return 0
 
 
-def pivot(lines):
+def pivot(lines, shown="func"):
     # One row a port, the difference of each arc and corner in the columns
-    corners = [corner for corner in ("SS", "TT", "FF") if any(line[3] == corner for line in lines if line[0] == "func")]
+    corners = [corner for corner in ("SS", "TT", "FF") if any(line[3] == corner for line in lines if line[0] == shown)]
     rows = {}
     for mode, port, kind, corner, written, view, flat, difference in lines:
-        if mode == "func":
+        if mode == shown:
             rows.setdefault(port, {})[(kind, corner)] = difference
     blocks = []
     for kinds, title in ((("setup", "hold"), "input"), (("max", "min"), "output")):

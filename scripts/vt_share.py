@@ -83,6 +83,8 @@ def main():
                         help="DEF of one level; a level that another instantiates is counted once a copy")
     parser.add_argument("--lef", action="append", help="cell LEF files; the kit's L, R and SL libraries by default")
     parser.add_argument("--limit-pct", type=float, default=25.0, help="SLVT share of cells and of cell area")
+    parser.add_argument("--copies", action="append", default=[], metavar="LEVEL=N",
+                        help="copies of a level that the block must hold, such as obt_tile=16")
     options = parser.parse_args()
 
     try:
@@ -125,6 +127,10 @@ def main():
 
     for root in roots:
         count(root, 1, [])
+    for entry in options.copies:
+        level, _, number = entry.partition("=")
+        if not number.isdigit() or copies[level] != int(number):
+            failures.append(f"{level}: {copies[level]} copies in the block, expected {number}")
 
     # TABLE
     print(f"{'level':<12} {'copies':>6} {'vt':<5} {'cells':>9} {'share':>7} {'area um2':>12} {'share':>7}")

@@ -11,11 +11,15 @@ read_liberty $::env(FLAT_TILE_LIB)
 # LAYOUT
 read_db $::env(FLAT_TOP_ODB)
 set out_dir $::env(FLAT_DEV_DIR)
+set design [[ord::get_db_block] getName]
 
 # ESTIMATED WIRES
-# ASAP7 has a single RC set, so the one estimate serves the slow and the fast corner alike.
+# ASAP7 has a single RC set, so the one estimate serves the slow and the fast corner alike. A placed or
+# clock tree stage has no global routes and is estimated from the placement (FLAT_ESTIMATE=placement).
 source $platform/setRC.tcl
-estimate_parasitics -global_routing -spef_file [file join $out_dir obt_top.estimated.spef]
+set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] ? $::env(FLAT_ESTIMATE) : "global_routing"}]
+if {$estimate ni {global_routing placement}} { error "estimate: unknown FLAT_ESTIMATE $estimate" }
+estimate_parasitics -$estimate -spef_file [file join $out_dir $design.estimated.spef]
 
 # NETLIST
 # Taps, fillers and other cells without signal pins have no timing view and are left out.
@@ -26,4 +30,4 @@ foreach lib [[ord::get_db] getLibs] {
         if {![llength $signals]} { lappend physical [$master getName] }
     }
 }
-write_verilog -remove_cells $physical [file join $out_dir obt_top.v]
+write_verilog -remove_cells $physical [file join $out_dir $design.v]

@@ -35,9 +35,14 @@ set top_netlist [input_file [setting FLAT_TOP_NETLIST]]
 set tile_netlist [input_file [setting FLAT_TILE_NETLIST]]
 read_verilog $top_netlist
 read_verilog $tile_netlist
-if {![link_design obt_top -no_black_boxes]} {
-    error "flat timing: obt_top has unlinked instances (cells in no library or module)"
+set design [setting FLAT_DESIGN obt_top]
+if {![link_design $design -no_black_boxes]} {
+    error "flat timing: $design has unlinked instances (cells in no library or module)"
 }
+
+# The tile instances of a wrapped top carry the wrapper's prefix (u_top. in obt_top16).
+set tile_prefix [expr {[info exists ::env(FLAT_TILE_PREFIX)] ? $::env(FLAT_TILE_PREFIX) : ""}]
+set tile_scope "^([string map {. \\.} $tile_prefix]g_tile\\\[\\d+\\\]\\.u_tile)/"
 
 set tiles [get_cells -quiet -filter "ref_name == obt_tile" *]
 set expected [setting FLAT_TILES 12]
@@ -122,7 +127,7 @@ foreach {check side} {setup max hold min} {
 # Endpoints outside the tiles, the ones that the top's own sign-off times against the tile's view.
 set top_endpoints [all_outputs]
 foreach pin [all_registers -data_pins] {
-    if {![string match g_tile* [get_full_name $pin]]} { lappend top_endpoints $pin }
+    if {![string match ${tile_prefix}g_tile* [get_full_name $pin]]} { lappend top_endpoints $pin }
 }
 foreach {check side} {setup max hold min} {
     set worst [lindex [find_timing_paths -path_delay $side -to $top_endpoints -group_path_count 1 -sort_by_slack] 0]
@@ -147,7 +152,7 @@ foreach {check side} {setup max hold min} {
             set scopes {}
             foreach point [get_property $end points] {
                 set pin [get_full_name [get_property $point pin]]
-                dict set scopes [expr {[regexp {^(g_tile\[\d+\]\.u_tile)/} $pin -> tile] ? $tile : "top"}] 1
+                dict set scopes [expr {[regexp $tile_scope $pin -> tile] ? $tile : "top"}] 1
             }
             puts "FLAT path $check $kind [ns [$end slack]] [dict size $scopes]\
                 [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
