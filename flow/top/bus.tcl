@@ -71,19 +71,21 @@ if {[dict size $groups] == 0} {
 
 # SKID REGISTERS
 # With sixteen tiles the farthest node pins lie about 430 um from the farthest dispatch copy. The skid
-# registers of both node ports are gathered in a band under the notch's inner corner, so that the long
-# pin runs fall in the port-to-skid cycle and the trunk to the copies starts from the middle of the die.
-# The band is TOP_SKID_WIDTH um wide, east of the west arm, at the spine's north edge.
+# data registers of both node ports are gathered in a band under the notch's inner corner, so that the
+# long pin runs fall in the port-to-skid cycle and the trunk to the copies starts from the middle of the
+# die. The band is TOP_SKID_WIDTH um wide, east of the west arm, at the spine's north edge. The skids'
+# tag, tile and slot registers stay free: in the band, the ray port's tag match to the dispatch's take
+# registers ran through them and missed by 209 ps at placement.
 if {[info exists ::env(TOP_SKID_WIDTH)] && $::env(TOP_SKID_WIDTH) > 0} {
     set skid {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {[regexp {(?:^|\.)u_intake[01]\.(head|spare)_\w+_q} $name]} {
+        if {[regexp {(?:^|\.)u_intake[01]\.(head|spare)_data_q} $name]} {
             lappend skid $inst
         }
     }
     if {[llength $skid] == 0} {
-        error "no skid registers u_intake*.head_* or spare_* in the netlist"
+        error "no skid registers u_intake*.head_data_q or spare_data_q in the netlist"
     }
     set skid_width $::env(TOP_SKID_WIDTH)
     set skid_height [snap_up [expr {[cell_area $skid $dbu] / $skid_width / $band_density}] $row_height]

@@ -29,6 +29,7 @@ set dbu [$block getDbUnitsPerMicron]
 set port_buffer BUFx4f_ASAP7_75t_SL
 set added 0
 set kept 0
+set swapped 0
 foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
     if {$name eq "clk"} continue
@@ -36,7 +37,15 @@ foreach port [get_ports -filter "direction == input"] {
     if {[llength $loads] == 0} continue
     if {[llength $loads] == 1} {
         set cell [get_cells -of_objects $loads]
-        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer]} {
+            # The flow's own port buffers can be delay cells. On the sixteen-tile block's node1 ports one
+            # took 103 ps at SS, and PORT_DELAY_CELLS = swap makes it the port buffer.
+            if {[info exists ::env(PORT_DELAY_CELLS)] && $::env(PORT_DELAY_CELLS) eq "swap" &&
+                [string match HB* [get_name $master]]} {
+                replace_cell $cell $port_buffer
+                incr swapped
+            }
             set_dont_touch $cell
             incr kept
             continue
@@ -58,7 +67,7 @@ foreach port [get_ports -filter "direction == input"] {
     }
     incr added
 }
-puts "Input ports: $added buffers added, $kept kept"
+puts "Input ports: $added buffers added, $kept kept, $swapped of them delay cells made port buffers"
 
 # SCAN INPUT DELAY
 # In shift the chains' first flops are clocked up to 52 ps behind the mean clock arrival that the scan_in

@@ -17,16 +17,13 @@ set ::top_west_offset 0.254
 # ARMS BY TILE COUNT
 # Twelve tiles fill four columns of the south arm, sixteen fill six. The west arm is the same in both.
 set ::top_tiles [expr {[info exists ::env(TOP_TILES)] && $::env(TOP_TILES) ne "" ? $::env(TOP_TILES) : 12}]
-# The sixteen-tile spine also carries the trunk to a third south copy and the node1 run to the skid
-# registers. Its first global route at 88 um overflowed by about 14,000 horizontal tracks, most of them
-# between the second and fourth south columns, so it stands 16 um higher.
+# The sixteen-tile spine also carries the trunks to a third south copy and the node1 run to the skid
+# registers. At 88 um its global route overflowed by about 3,500 horizontal tracks between the second and
+# fourth south columns, where the second copy's link to the fourth column runs, and at 104 um by 120.
 switch -- $::top_tiles {
     12 { set ::top_columns_south 4 }
     16 { set ::top_columns_south 6; set ::top_spine 104.0 }
     default { error "outline.tcl: no floorplan for $::top_tiles tiles" }
-}
-if {[info exists ::env(TOP_SPINE)] && $::env(TOP_SPINE) ne ""} {
-    set ::top_spine $::env(TOP_SPINE)
 }
 set ::top_rows_south 2
 set ::top_columns_west 2

@@ -62,35 +62,118 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_coun
 
 # TILE CHAINS
 # Chain 2k+b takes the SCAN_TILE_FLOPS top flops nearest to tile k's scan_in[b] pin, farthest first, so
-# that the chain ends beside the pin. Where every chain passes a tile (SCAN_TILE_FLOPS = share), chain c
-# takes the c-th of equal shares of all top flops instead, which leaves none over.
+# that the chain ends beside the pin.
 set free [lsort -integer -index 0 $flops]
 set order {}
 set share [expr {$::env(SCAN_TILE_FLOPS) eq "share"}]
 if {$share && $chain_count != 2 * [dict size $tiles]} {
     error "scan: equal shares need one tile chain a scan chain, not [dict size $tiles] tiles for $chain_count chains"
 }
-set flop_count [llength $flops]
-dict for {index tile} [lsort -stride 2 -integer -index 0 $tiles] {
-    for {set bit 0} {$bit < 2} {incr bit} {
-        set chain [expr {2 * $index + $bit}]
-        if {$share} {
-            set take [expr {($chain + 1) * $flop_count / $chain_count - $chain * $flop_count / $chain_count}]
-        } else {
-            set take $::env(SCAN_TILE_FLOPS)
+if {!$share} {
+    dict for {index tile} [lsort -stride 2 -integer -index 0 $tiles] {
+        for {set bit 0} {$bit < 2} {incr bit} {
+            set chain [expr {2 * $index + $bit}]
+            lassign [[$tile findITerm "scan_in\[$bit\]"] getAvgXY] found pin_x pin_y
+            set ranked {}
+            foreach flop $free {
+                lassign $flop x y
+                lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] {*}$flop]
+            }
+            set ranked [lsort -integer -index 0 $ranked]
+            set taken [lrange $ranked 0 [expr {$::env(SCAN_TILE_FLOPS) - 1}]]
+            set free [lmap entry [lrange $ranked $::env(SCAN_TILE_FLOPS) end] { lrange $entry 1 end }]
+            dict set order $chain flops [lmap entry [lsort -integer -decreasing -index 0 $taken] { lindex $entry 3 }]
+            dict set order $chain tile [list $tile $bit]
         }
-        lassign [[$tile findITerm "scan_in\[$bit\]"] getAvgXY] found pin_x pin_y
-        set ranked {}
-        foreach flop $free {
-            lassign $flop x y
-            lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] {*}$flop]
-        }
-        set ranked [lsort -integer -index 0 $ranked]
-        set taken [lrange $ranked 0 [expr {$take - 1}]]
-        set free [lmap entry [lrange $ranked $take end] { lrange $entry 1 end }]
-        dict set order $chain flops [lmap entry [lsort -integer -decreasing -index 0 $taken] { lindex $entry 3 }]
-        dict set order $chain tile [list $tile $bit]
     }
+}
+
+# EQUAL SHARES
+# Where every chain passes a tile (SCAN_TILE_FLOPS = share), each chain takes an equal share of all top
+# flops. Taken one chain after another, the last tiles' chains got the leftovers, and one chain's last flop
+# stood about 400 um from its tile's scan_in pin, which missed by 427 ps in function mode, where the tile's
+# view times its scan inputs. So every flop goes to the nearest chain with room, nearest pairs first, and
+# each chain is walked back from its pin to the nearest flop not yet taken, so that every hop is short.
+if {$share} {
+    set pins {}
+    set room {}
+    set flop_count [llength $flops]
+    dict for {index tile} [lsort -stride 2 -integer -index 0 $tiles] {
+        for {set bit 0} {$bit < 2} {incr bit} {
+            set chain [expr {2 * $index + $bit}]
+            lassign [[$tile findITerm "scan_in\[$bit\]"] getAvgXY] found pin_x pin_y
+            dict set pins $chain [list $pin_x $pin_y]
+            dict set room $chain [expr {($chain + 1) * $flop_count / $chain_count - $chain * $flop_count / $chain_count}]
+            dict set order $chain tile [list $tile $bit]
+            dict set order $chain flops {}
+        }
+    }
+    # Each chain first takes the flop nearest its pin as its last. The pins of a far row's tile stand about
+    # 100 um from the spine, and in the common draw the near row's chains took every flop that close.
+    set members {}
+    set taken {}
+    dict for {chain pin} $pins {
+        lassign $pin pin_x pin_y
+        set best {}
+        set best_distance -1
+        foreach flop $flops {
+            lassign $flop x y inst
+            if {[dict exists $taken $inst]} continue
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $flop
+                set best_distance $distance
+            }
+        }
+        dict set taken [lindex $best 2] 1
+        dict incr room $chain -1
+        dict lappend members $chain $best
+    }
+    set pairs {}
+    foreach flop $flops {
+        lassign $flop x y inst
+        if {[dict exists $taken $inst]} continue
+        dict for {chain pin} $pins {
+            lassign $pin pin_x pin_y
+            lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain $flop]
+        }
+    }
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance chain flop
+        set inst [lindex $flop 2]
+        if {[dict exists $taken $inst] || [dict get $room $chain] == 0} continue
+        dict set taken $inst 1
+        dict incr room $chain -1
+        dict lappend members $chain $flop
+    }
+    if {[dict size $taken] != $flop_count} {
+        error "scan: [expr {$flop_count - [dict size $taken]}] top flops left without a chain"
+    }
+    dict for {chain pin} $pins {
+        lassign $pin at_x at_y
+        set left [dict get $members $chain]
+        set walk {}
+        while {[llength $left]} {
+            set best 0
+            set best_distance -1
+            set position 0
+            foreach flop $left {
+                lassign $flop x y
+                set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $position
+                    set best_distance $distance
+                }
+                incr position
+            }
+            set flop [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend walk [lindex $flop 2]
+            lassign $flop at_x at_y
+        }
+        dict set order $chain flops [lreverse $walk]
+    }
+    set free {}
 }
 
 # TOP CHAINS

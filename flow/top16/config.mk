@@ -16,9 +16,25 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/obt_top16.v
 export SCAN_TILE_FLOPS = share
 
 # PLACEMENT
-# The skid registers of both node ports stand in a band of this width under the notch's inner corner,
-# over the second copy's band, whose inputs drop straight down from it. At 60 um the drops overflowed
-# the vertical layers at the band's west end by about 3,600 tracks.
-export TOP_SKID_WIDTH = 100
+# The skid registers of both node ports stand in a band of this width from the notch's inner corner
+# along its south edge, over the second copy's band. At 60 um the drops to that copy overflowed the
+# vertical layers at the band's west end by about 3,600 tracks. At 100 um the node1 pins' run to the
+# band reached about 430 um, and after global routing it missed by up to 110 ps at SS, where repair had
+# put delay cells for hold. At 230 um the run is about 220 um at most.
+export TOP_SKID_WIDTH = 230
 # The third south copy lies at the spine's north edge, where the trunk to it runs beside the node1 wires.
 export TOP_NORTH_COPIES = 2
+
+# CLOCK TREE
+# The skid registers' gated branches span the 230 um band. Leaves of up to 35 sinks spread along it took
+# 130 ps at FF on their wire alone, which put those registers 183 ps behind the reference register at FF and
+# 78 ps at SS, so the node1 inputs missed hold at FF by 57 ps. The sink clusters are held to 25 um.
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -max_skew 40 -sink_clustering_max_diameter 25
+# The input ports' own buffers are real buffers, not delay cells.
+export PORT_DELAY_CELLS = swap
+
+# LIBRARIES
+# Repair took the delay cells (HB1xp67 to HB4xp67) as buffers on long wires too: on the trunk to the third
+# copy one HB1xp67 drove 14 fF in 233 ps at SS, and the path missed by 133 ps after global routing. They are
+# barred here, so repair buffers with buffers and hold repair pads with them too.
+override DONT_USE_CELLS += HB*_ASAP7*
