@@ -22,10 +22,18 @@ if {$bus_end == 0} {
 set result_start [expr {$bus_end / double($dbu) + 0.5}]
 set result_end [expr {$pins_end / double($dbu) + 0.5}]
 
+# TOP_STRIP_ADJUSTMENT cuts M7 over the free strip beyond the result pins as well. At sixteen tiles the global
+# route put up to 11 wires in a gcell of 9 tracks there, and detailed routing stopped at about 10,400 shorts
+# on M7, each track doubly used along a whole near tile.
+set strip_adjustment [expr {[info exists ::env(TOP_STRIP_ADJUSTMENT)] ? $::env(TOP_STRIP_ADJUSTMENT) : 0}]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getMaster] ne $master} continue
     set box [$inst getBBox]
     set low_x [expr {[$box xMin] / double($dbu)}]
     set_global_routing_region_adjustment [list [expr {$low_x + $result_start}] [expr {[$box yMin] / double($dbu)}] \
         [expr {$low_x + $result_end}] [expr {[$box yMax] / double($dbu)}]] -layer M7 -adjustment 0.9
+    if {$strip_adjustment > 0} {
+        set_global_routing_region_adjustment [list [expr {$low_x + $result_end}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer M7 -adjustment $strip_adjustment
+    }
 }

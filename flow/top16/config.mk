@@ -38,3 +38,13 @@ export PORT_DELAY_CELLS = swap
 # copy one HB1xp67 drove 14 fF in 233 ps at SS, and the path missed by 133 ps after global routing. They are
 # barred here, so repair buffers with buffers and hold repair pads with them too.
 override DONT_USE_CELLS += HB*_ASAP7*
+
+# GLOBAL ROUTE
+export TOP_STRIP_ADJUSTMENT = 0.3
+
+# DETAILED ROUTE
+# The router's second to fourth iterations stayed at about 10,400 shorts on M7 (each a track used twice
+# along a whole near tile, between far tiles' outputs and bus wires), with the strip cut as well. Ended after
+# its first iteration, the router's closing pass took 11,001 violations to 123, and the routed-layout ECO's
+# incremental routes to 0.
+export DETAILED_ROUTE_END_ITERATION = 1
