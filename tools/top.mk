@@ -22,7 +22,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_PNR_THREADS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-place top-cts top-grt top-route top-views top-defs top-probe top-picture top-all
+.PHONY: top-synth top-place top-cts top-grt top-route top-views top-defs top-probe top-picture top-all top-trunk
 
 # SYNTHESIS
 top-synth:
@@ -129,6 +129,19 @@ top-probe:
 	cd $(TOP_WORK)/probe && TOP_TILES=$(TOP_TILES) TOP_PLATFORM=$(TOP_PLATFORM) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
 		TOP_SDC=$(TOP_ROOT)/$(TOP_SDC) TOP_THREADS=$(TOP_PNR_THREADS) TOP_PLACED=$(TOP_RESULTS)/3_place.odb \
 		laypnr -threads $(TOP_PNR_THREADS) -exit -no_splash $(TOP_ROOT)/flow/top/probe.tcl > probe.log 2>&1
+
+# TRUNK AND MERGE PATHS ON THE ROUTED LAYOUT
+# The paths of flow/top/trunk_report.tcl at SS in func, from the final extraction, as the probe reports them
+# after placement.
+top-trunk:
+	@test -f $(TOP_ROOT)/$(RC_TOP_SPEF) || { echo "top-trunk: no $(RC_TOP_SPEF); run make top-rc"; exit 1; }
+	rm -rf $(TOP_WORK)/trunk && mkdir -p $(TOP_WORK)/trunk
+	cd $(TOP_ROOT) && SIGNOFF_MODE=func TIMING_CORNER=SS PLATFORM_DIR=$(TOP_PLATFORM) TIMING_ODB=$(TOP_RESULTS)/6_final.odb \
+		TIMING_SPEF=$(TOP_ROOT)/$(RC_TOP_SPEF) TIMING_SDC=$(TOP_ROOT)/$(TOP_SDC) TIMING_MACRO_LIBS="$(TOP_VIEWS)/obt_tile_CORNER.lib" \
+		TIMING_OUT=$(TOP_WORK)/trunk/func_SS.tsv TIMING_EXTRA=$(TOP_ROOT)/flow/top/trunk_report.tcl TRUNK_DIR=$(TOP_WORK)/trunk \
+		laypnr -threads $(TOP_PNR_THREADS) -exit -no_splash flow/common/mode_timing.tcl > $(TOP_WORK)/trunk/trunk.log 2>&1 \
+		|| { tail -5 $(TOP_WORK)/trunk/trunk.log; exit 1; }
+	cat $(TOP_WORK)/trunk/trunk_paths.txt
 
 # The placed picture, and the routed one once the final DEF exists.
 top-picture:
