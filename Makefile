@@ -86,11 +86,14 @@ ci:
 # PICTURES FOR THE DOCUMENTS
 # doc/images holds reduced copies of the layout pictures that the flows draw.
 pictures: tile-image tile-routed-image top-picture
+	$(MAKE) --no-print-directory top-picture TOP_DESIGN=obt_top16
 	mkdir -p doc/images
 	convert build/flow_tile/obt_tile.place.png -resize 500x500 doc/images/obt_tile_placed.png
 	convert build/flow_tile/obt_tile.routed.png -resize 500x500 doc/images/obt_tile_routed.png
 	convert build/flow_top/placed.png -resize 600x600 doc/images/obt_top_placed.png
 	convert build/flow_top/routed.png -resize 600x600 doc/images/obt_top_routed.png
+	convert build/flow_top16/placed.png -resize 800x800 doc/images/obt_top16_placed.png
+	convert build/flow_top16/routed.png -resize 800x800 doc/images/obt_top16_routed.png
 
 # TOP FLOORPLAN TARGETS ON THE ROUTED LAYOUT
 # Each top has targets of its own: the notch's share of the bounding box, the largest bounding box and, for

@@ -38,3 +38,8 @@ foreach {figure kind} {setup max hold min} {
 }
 close $report
 report_checks -path_delay min_max -group_path_count 3 -format end -digits 1
+
+# FURTHER REPORTS
+if {[info exists ::env(TIMING_EXTRA)] && $::env(TIMING_EXTRA) ne ""} {
+    source $::env(TIMING_EXTRA)
+}

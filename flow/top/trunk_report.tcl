@@ -22,8 +22,9 @@ proc trunk_path {summary full label to} {
     puts $full [report_checks -to $to -path_delay max -group_path_count 1 -fields {cap slew} -digits 1]
 }
 
-set summary [open trunk_paths.txt w]
-set full [open trunk_paths_full.txt w]
+set trunk_dir [expr {[info exists ::env(TRUNK_DIR)] ? $::env(TRUNK_DIR) : "."}]
+set summary [open [file join $trunk_dir trunk_paths.txt] w]
+set full [open [file join $trunk_dir trunk_paths_full.txt] w]
 for {set group 0} {[llength [cells_matching "u_dispatch\\.g_bus\\\[$group\\\]\\..*"]] > 0} {incr group} {
     foreach port {0 1} {
         set cells [cells_matching "u_dispatch\\.g_bus\\\[$group\\\]\\.node${port}_data_q\\\[575\\\].*"]
