@@ -13,7 +13,7 @@ include mk/checks.mk
 include mk/rc.mk
 
 .PHONY: ci model-check unit bench tiles16 fourstate mutants-check function-tile function-top early-tile early-top \
-	floorplan-check size top-inputs pictures top-floorplan-check top-final-checks handoff signoff \
+	floorplan-check size top-inputs pictures top-floorplan-check top16-floorplan-check top-final-checks handoff signoff \
 	signoff-steps-test
 
 # REFERENCE MODEL
@@ -61,6 +61,7 @@ top-inputs:
 size:
 	signoff run signoff/obt_tile.toml --only size --out build/ci/tile_size
 	signoff run signoff/obt_top.toml --only size --out build/ci/top_size
+	signoff run signoff/obt_top16.toml --only size --out build/ci/top16_size
 
 early-tile: tile-place
 	signoff run signoff/obt_tile.toml -j $(THREADS) --early build/flow_tile/obt_tile.place.def --out build/ci/tile_early
@@ -94,6 +95,12 @@ pictures: tile-image tile-routed-image top-picture
 	convert build/flow_top/routed.png -resize 600x600 doc/images/obt_top_routed.png
 	convert build/flow_top16/placed.png -resize 800x800 doc/images/obt_top16_placed.png
 	convert build/flow_top16/routed.png -resize 800x800 doc/images/obt_top16_routed.png
+
+# The sixteen-tile top, placed from the same tile views and held to its own floorplan targets.
+top16-floorplan-check: top-inputs
+	$(MAKE) --no-print-directory top-synth top-place top-defs TOP_DESIGN=obt_top16 TOP_THREADS=$(THREADS)
+	python3 scripts/check_top_floorplan.py --def build/flow_top16/def/3_place.def --lef build/flow_tile/views/obt_tile.lef \
+		$(CHECK_FLOORPLAN_TOP16)
 
 # TOP FLOORPLAN TARGETS ON THE ROUTED LAYOUT
 # Each top has targets of its own: the notch's share of the bounding box, the largest bounding box and, for

@@ -24,7 +24,7 @@ run_lane() {
 # LANES
 simulation_top=(function-top tiles16 fourstate)
 simulation_tile=(model-check function-tile unit rc-compare-broken signoff-steps-test)
-layout=(tile-equivalence floorplan-check early-tile top-floorplan-check early-top size)
+layout=(tile-equivalence floorplan-check early-tile top-floorplan-check early-top top16-floorplan-check size)
 
 run_lane 5 "${simulation_top[@]}" &
 run_lane 4 "${simulation_tile[@]}" &
