@@ -266,3 +266,38 @@ C4    minor    The flow's last timing 6.0 ps under        Each level's final DEF
 ===== ======== ========================================== ========================================== ==========================================
 
 C4 is closed.
+
+Review of the sixteen-tile derivative plan
+------------------------------------------
+
+A fourth review worked cases through the plan's derivative section and the
+released project before ``obt_top16`` was built. The plan was corrected as
+below, and each finding has its test or run (run 14).
+
+===== ======== ========================================== ========================================== ==========================================
+#     severity failing case                               fix                                        test or run
+===== ======== ========================================== ========================================== ==========================================
+D1    serious  The stitch gave each tile chain 64 top     Each of the 32 chains takes an equal share ``make scan-table16``: every one of the
+               flops and the rest to chains 24 to 31,     of the top's flops (310 or 311) before its 9,943 scan flops listed once and each
+               which pass no tile. At sixteen tiles every tile chain, nearest its tile pin first.    other row one tile chain; it fails on
+               chain passes a tile, so the rest had no                                               ``tests/cases/scan_table``. ``make
+               chain. About 4,360 flops a chain, not                                                 scan-top16``: flush through all 32
+               3,600.                                                                                chains of the stitched netlist.
+D2    serious  The bench's missing-tile tags wrapped to   Missing-tile cases only below sixteen      ``make tiles16`` and sign-off's ``bench``
+               tiles 0 to 3 at sixteen tiles, and the     tiles, reserved cases on slots 6 and 7 of  and ``gatesim`` on ``obt_top16``: all
+               config run failed. The 16-tile bench ran   both result groups. ``tb/obt_tb16.sv``     twelve runs, and all twelve still at
+               five runs against ``obt_top`` with a       runs all twelve against ``obt_top16``.     twelve tiles, their stimulus unchanged.
+               parameter.
+D3    serious  With skid registers under their pins the   Skid data registers of both ports in a     Placed timing at SS of both paths and of
+               trunk from ``node1`` bit 575 to group 0's  230 um band along the notch's south edge   the eight clock-gate enables, and the
+               copy runs 540 to 600 um in one cycle.      from the west arm. A trunk stage would     same on the routed layout (``make
+                                                          follow a miss.                             top-trunk``): worst trunk +141.5 ps,
+                                                                                                     enables +42.2 ps. No stage.
+D4    minor    ``res1`` merges tiles 8 to 11 with 12 to   A register on the level-3 grant would      Placed and routed timing of the level-3
+               15, so its level-3 grant and ready cross   follow a miss.                             grant and the level-2 nodes: +85.7 ps
+               about 455 um in one cycle.                                                            routed. ``workload`` reads 2,000 node
+                                                                                                     tests per kilocycle.
+D5    minor    A wrapper adds an instance prefix, and     Every name query of the flow allows a      The flow log lists the four dispatch
+               the flow's anchored name queries and the   prefix; the inserted scan hold names       fences and the ray-bus fence. Sign-off's
+               sign-off's scan hold match nothing.        ``u_top.g_tile*/scan_in*``.                ``equiv`` and ``rtl`` pass with the hold.
+===== ======== ========================================== ========================================== ==========================================

@@ -264,6 +264,54 @@ included, agrees with flat timing of the signed-off layout within 4.2 ps
 parasitics (run 12) they differed by up to 8.9 ps on the function ports and
 19.8 ps on ``scan_out[0]``.
 
+The sixteen-tile block ``obt_top16``
+------------------------------------
+
+``obt_top16`` is the same block with sixteen tiles. Its ports, modes, clock,
+port budgets, reset, packets and latency are those of ``obt_top`` above, and
+it sustains two node tests per cycle. Its views carry its own name, so both
+blocks can stand in one library. ``make handoff16`` writes its GDS, abstract,
+Liberty views (SS, TT, FF, each in func and in shift), netlists with and
+without supply pins, SPEF of the final extraction and constraints by mode
+into ``build/handoff16/obt_top16``; its tile is the one in
+``build/handoff/obt_tile``.
+
+The die is the L with the corners (0, 0), (674.028, 0), (674.028, 297.81),
+(242.028, 297.81), (242.028, 491.67) and (0, 491.67) um.
+
+=====================  ===============================================
+region                 size
+=====================  ===============================================
+bounding box           674.028 x 491.67 um (331,399 um2)
+block (the L)          247,652 um2
+notch (cache's room)   (242.028, 297.81) to (674.028, 491.67),
+                       432.0 x 193.86 um (83,748 um2, 25.3%)
+=====================  ===============================================
+
+The pins keep obt_top's edges, layers and order. Positions are pin centres:
+
+================================================  ==================  ==========================
+ports                                             edge                position (um)
+================================================  ==================  ==========================
+``clk``                                           notch west, M4      y = 298.332
+``node0_valid``, ``node0_ready``, ``node0_tag``   notch west, M4      y = 298.956 to 301.596
+``node0_data[0]`` to [575]                        notch west, M4      y = 301.932 to 491.484
+``node1_valid``, ``node1_ready``, ``node1_tag``   notch south, M5     x = 243.420 to 249.276
+``node1_data[0]`` to [575]                        notch south, M5     x = 250.044 to 673.644
+``ray_*``                                         west, M4 and M6     y = 194.220 to 251.408
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  west, M4 and M6     y = 251.628 to 265.680
+``res0_*``                                        west, M4 and M6     y = 265.884 to 281.436
+``res1_*``                                        west, M4 and M6     y = 281.680 to 297.232
+================================================  ==================  ==========================
+
+The notch edges' pins sit 0.1 um inside the die (x = 241.53 to 241.93 um on
+the west edge, y = 297.31 to 297.71 um on the south edge). ``VDD`` and
+``VSS`` are M9 straps at obt_top's pitch and offsets; east of the notch's
+west edge they end at y = 296.81 um. The IR analysis feeds ``VDD`` at 149
+bumps and ``VSS`` at 166 on the same 40 um grid. The scan chains each run
+through 310 or 311 top flops and then one tile chain, 4,356 to 4,358 flops
+a chain.
+
 Known limits and open items
 ---------------------------
 

@@ -544,19 +544,105 @@ the reset has reached every tile (see the interface note).
 
 Every flop is swapped to a scan flop after the floorplan and stitched by
 location after global placement. The tile has two chains. At the top, chains
-2k and 2k+1 will run through a share of the top's flops and then tile k's two
-chains. At twelve tiles chains 24 to 31 run through top flops alone. The top
-chains are not stitched yet.
+2k and 2k+1 run through a share of the top's flops and then tile k's two
+chains. At twelve tiles each of those takes the 64 top flops nearest its tile
+pin, and chains 24 to 31 run through the other top flops alone. At sixteen
+tiles every chain passes a tile, so each takes an equal share of the top's
+flops (see Derivative: sixteen tiles).
+
+Derivative: sixteen tiles
+-------------------------
+
+``obt_top16`` is the block with sixteen tiles, two node tests per cycle and
+a notch of about a quarter. It uses the signed-off tile unchanged and the
+RTL of ``obt_top`` with ``TILES`` = 16, through a wrapper with the same
+ports (``rtl/obt_top16.sv``), so the macro is named ``obt_top16`` in every
+view. Synthesis keeps the wrapper's instance, so its names carry the prefix
+``u_top.``, which every name query of the flow allows for. Ports, modes,
+clock and port budgets are those of ``obt_top``, and so is the latency:
+33 cycles. The flow runs the scripts of ``flow/top`` with the settings of
+``flow/top16/config.mk``, and every setting that differs is switched there
+or by the tile count, so obt_top's layout is unchanged. Run 14 records each
+decision below.
+
+Floorplan
+~~~~~~~~~
+
+=====================  ==================================================
+region                 placement
+=====================  ==================================================
+bounding box           674.0 x 491.7 um, 331,399 um2
+notch                  northeast, 432 x 193.9 um from (242.0, 297.8), 25.3%
+south arm              tiles 0 to 11, six columns of two, pins north
+spine                  104 um high over the full width
+west arm               tiles 12 to 15, two columns of two, mirrored (MX)
+intake strip           24 um between the west arm and the notch
+channels               10 um between tiles, no cells
+=====================  ==================================================
+
+The bus groups are four of four tiles: groups 0 to 2 hold two neighbouring
+south columns each and group 3 the west arm. Each group's dispatch copy is
+fenced over its column nearer the notch, at the spine's edge on the side of
+its tiles, but for group 2's, which stands at the spine's north edge.
+There its trunk runs along the north rows beside the node1 wires. At the
+south edge it ran over group 1's copy and that copy's link to its far
+column, and the probe's global route overflowed there by about 14,800
+horizontal tracks; at the north edge by 123. The spine's height follows
+from the same route: at 88 um it still overflowed by about 3,500
+horizontal tracks between the second and fourth columns, at 104 um by 123.
+The box is then 331,399 um2, under the 335,000 um2 that the outline may take
+without a run of its own.
+
+Trunk and merge
+~~~~~~~~~~~~~~~
+
+The skid data registers of both node ports stand in a band along the
+notch's south edge, from the west arm to the third copy (230 um), so that
+the node1 pins' long run falls in the port-to-skid cycle (at most about
+220 um within the 569 ps behind the 320 ps budget) and the trunk to every
+copy starts near the middle of the die. The skids' tag, tile and slot
+registers stay free, because the ray port's tag match runs through them to
+the dispatch. On the routed layout the worst trunk path (``node1`` bit 575
+to group 3's copy) meets by 141.5 ps, the clock-gate enables of the copies
+by 42.2 ps and the ``res1`` merge's level-3 grant by 85.7 ps at SS, so
+neither the trunk nor the merge has a stage of its own.
+
+Repair and clock tree
+~~~~~~~~~~~~~~~~~~~~~
+
+* The delay cells (``HB1xp67`` to ``HB4xp67``) are barred, so repair
+  buffers long wires with buffers and hold repair pads with them too. The
+  input ports' own buffers are ``BUFx4f``.
+* Clock sink clusters span 25 um at most, so the skid band's registers are
+  clocked with the rest of the top.
+
+Scan
+~~~~
+
+Each of the 32 chains passes one tile chain (4,046 or 4,047 flops) after
+an equal share of the top's 9,943 flops, 310 or 311. Each chain first takes
+the top flop nearest its tile's ``scan_in`` pin as its last, the other flops
+go to the nearest chain with room, nearest pairs first, and each chain is
+walked back from its pin to the nearest flop left. A chain holds 4,356 to
+4,358 flops, 21.8 us a pattern at 200 MHz.
+
+Power
+~~~~~
+
+Grid, bump pitch and IR shares are those of ``obt_top``: 2% for the top
+and 1% for a tile, 3% summed at every tile. The block draws about
+16 x 11.4 mW in its tiles and about 50 mW at the top, about 235 mW.
 
 Differences from the requirements
 ---------------------------------
 
-* ``TILES`` is 12, where the requirements plan sixteen tiles. The first
-  synthesis put twelve tiles nearest the planned block size (see Size and
-  tile count), and the block sustains 1.5 node tests per cycle.
-* The notch is about a fifth of the bounding box (204 x 194 um of
-  446 x 475 um), where the requirements ask for about a quarter. Twelve tiles
-  fill the two arms, and a quarter would need a five-column south arm and
-  about 25% more die. We keep the compact outline, and the die-area goal
+* ``obt_top`` has twelve tiles, where the requirements plan sixteen. The
+  first synthesis put twelve tiles nearest the planned block size (see Size
+  and tile count), and the block sustains 1.5 node tests per cycle.
+  ``obt_top16`` is the sixteen-tile block, with two node tests per cycle.
+* ``obt_top``'s notch is about a fifth of the bounding box (204 x 194 um of
+  446 x 475 um), where the requirements ask for about a quarter. Twelve
+  tiles fill the two arms, and a quarter would need a five-column south arm
+  and about 25% more die. We keep the compact outline, and the die-area goal
   (at most 214,000 um2) holds it there. The top sign-off measures a box of
-  212,080 um2.
+  212,079 um2. ``obt_top16``'s notch is 25.3% of its box.

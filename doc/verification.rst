@@ -20,18 +20,25 @@ unit benches                   front end, rotation row, subtractor,
                                the model or a stand-in tile
 top-level bench (12 runs)      the whole block against the model, per-ray
                                order, no loss, no X, ready during reset
-16-tile simulation             the same bench code at ``TILES`` = 16
+16-tile bench (12 runs)        the same bench around ``obt_top16``
+                               (``tb/obt_tb16.sv``), ``TILES`` = 16
 four-state simulation          no valid or ready output unknown after reset,
                                from X and from a random start
 =============================  ===============================================
 
-The top-level bench is the sign-off bench of both levels. Its runs and their
-figures at the commit named in the README:
+The top-level bench is the sign-off bench of both tops, with ``TILES`` = 12
+around ``obt_top`` and 16 around ``obt_top16``. Cases that name a missing
+tile apply only below sixteen tiles; at sixteen the config run's reserved
+results of group 1 use slots 6 and 7 of tiles 8 to 11, and at twelve tiles
+every run drives exactly what it drove before (every port value at every
+edge hashes equal on all twelve runs). Its runs and their figures at the
+commit named in the README:
 
 =================  =============================================================
 run                content
 =================  =============================================================
 workload           sustained rule, 12-cycle traversal step, 1,500 per kilocycle
+                   (2,000 at sixteen tiles)
 latency            every tile from both ports, 33 cycles
 ordering           R1, R2, the node and ray-load deadlock (S1), a load followed
                    at once by a node that reads every beat
@@ -149,10 +156,20 @@ made by the check from a good one, and fails when an input is missing.
 check                    what it runs                                           bad input
 =======================  =====================================================  =========================
 scan flush               a marked pattern through every chain of the tile (2)   one flop of a chain
-(``scan-tile``,          and of the top with its twelve tiles (32), in the      rewired
-``scan-top``)            simulator without delays                               (``scan_breaks.tsv``)
-flat timing              the top with each tile's netlist and SPEF, func and    23 cases (``flat_*``)
-(``flat-timing``)        shift at SS and FF, against the top's own sign-off
+(``scan-tile``,          and of each top with its tiles (32), in the            rewired
+``scan-top``,            simulator without delays                               (``scan_breaks.tsv``)
+``scan-top16``)
+stitch table             every scan flop of a top's netlist listed once, and    a flop listed twice, one
+(``scan-table``,         each other row one tile chain                          left out, a row that is
+``scan-table16``)                                                               no scan flop
+                                                                                (``scan_table/``)
+top floorplan            notch share and corner, box, channels, pin edges and   a narrow notch, wide
+(``top-final-checks``,   bit order of each top's routed DEF (obt_top16: notch   channels, a large box, a
+``top-final-checks16``)  22 to 28%, box at most 335,000 um2)                    ray pin off the spine
+                                                                                (``floorplan/``)
+flat timing              each top with each tile's netlist and SPEF, func and   23 cases (``flat_*``)
+(``flat-timing``,        shift at SS and FF, against the top's own sign-off
+``flat-timing16``)
 IR drop of tiles         each tile's own drop, fed at the top's via stacks,     a tile over the sum, an
 (``ir-check``)           added to the top's drop at the tile; tile share 1%,    unparsed line
                          sum 3%
@@ -165,7 +182,7 @@ kept mutants             the patches of earlier survivors against the runs      
 (``mutants-check``)      they name                                              output
 four-state runs          no valid or ready output unknown after reset           (in the bench)
 scan output in function  ``scan_out`` holds its value with ``scan_en`` low, on  ``scan_out[24]`` driven by
-mode (``tiles16``)       the RTL in the five 16-tile runs                       a node-bus flop
+mode (``tiles16``)       the RTL in the twelve 16-tile runs (``+scan_hold``)    a node-bus flop
                                                                                 (``scan_out_func.patch``)
 flow against sign-off    the flow's last timing of each level, every mode and   a figure 6 ps off, an
 (``flow-timing-tile``,   corner, on the final extraction's parasitics, within   unparsed line
@@ -177,8 +194,10 @@ judge                    SIGNOFF PASS only (SIGNOFF PARTIAL with no failed      
 ``signoff-steps-test``   check for a run of some checks)                        in a partial run
 block abstract           outline and notch, pin edges and bit order, supply     two pins swapped, a file
 (``lef-check``)          pins on M9, every pin inside the L                     without the macro
-views against flat       the block's Liberty against flat timing for a sample   a cut session table
-(``view-check``)         of port arcs at SS and FF (a record, no limit)
+views against flat       each top's Liberty against flat timing for a sample    a cut session table, a
+(``view-check``,         of port arcs at SS and FF, in func and in shift (a     func view read as shift
+``view-check-shift``,    record, no limit)
+and ``*16``)
 =======================  =====================================================  =========================
 
 The constraints set no clock-path slew limit (``set_max_transition
@@ -206,7 +225,6 @@ These are listed as found; none of them fails a check.
   ``flow/common/final_rc.tcl``, ``tools/rc_variants.tcl`` and
   ``flow/top/ir_probe.tcl``.
 * The IR probe of a placed top reads about 7% above sign-off.
-* DRC runs on 432 of the top's 2,160 windows, as the sign-off samples them.
 * The constraints give output budgets in two forms: as numbers from the
   mean where one corner is timed, through the reference register where the
   flow's repair times several corners. The repair then reads an output's
@@ -222,3 +240,15 @@ These are listed as found; none of them fails a check.
   final extraction alone (13.0 ps apart), read with
   ``flow/common/mode_timing.tcl`` on sign-off's SPEF, which the final
   extraction now equals.
+* In run 14 the path figures behind each step to the global route of
+  ``obt_top16`` (the 130 ps clock leaf at FF, the 183 ps and 78 ps lag of the
+  skid registers, the 233 ps ``HB1xp67``, the delay-cell port buffers) come
+  from timing sessions on the stage databases whose scripts are not kept.
+  The stage reports and the probe's figures beside them are the flow's own.
+* ``obt_top16``'s detailed route is ended after its first iteration, and the
+  router's closing pass and the ECO's incremental routes clear the rest.
+  Why its later iterations stall on M7 shorts at the tiles' east ends, with
+  the same loads over a near tile as ``obt_top``'s, was not found.
+* DRC of each top's release layout ran on three draws of 432 windows: the
+  sign-off's own and two more (``--seed 2`` and ``--seed 3``), which may
+  overlap. The whole die was not checked.
