@@ -72,7 +72,8 @@
     "data": [
       "tests/cases/known_answer.txt",
       "tests/cases/model_vectors.hex",
-      "tests/cases/edge_vectors.hex"
+      "tests/cases/edge_vectors.hex",
+      "tests/cases/tile_vectors/tile_vectors.hex"
     ],
     "seconds": 40,
     "plusargs": [

@@ -1569,6 +1569,12 @@ module obt_bench
     int         load;
     int         node;
     read_vectors("tests/cases/edge_vectors.hex", 4000);
+
+    // The tile vectors are sent at sixteen tiles only, so that the twelve-tile runs keep their recorded
+    // counts.
+    if (TILES == 16)
+      read_vectors("tests/cases/tile_vectors/tile_vectors.hex", 100);
+
     cycle_limit = cycle_limit + 10 * TILES * vector_node.size();   // a ray load takes about 8 cycles
     for (int v = 0; v < vector_node.size(); v++) begin
       if (v == 0 || vector_config[v] != vector_config[v - 1]) begin
