@@ -299,7 +299,7 @@ ports                                             edge                position (
 ``node1_valid``, ``node1_ready``, ``node1_tag``   notch south, M5     x = 243.420 to 249.276
 ``node1_data[0]`` to [575]                        notch south, M5     x = 250.044 to 673.644
 ``ray_*``                                         west, M4 and M6     y = 194.220 to 251.408
-``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  west, M4 and M6     y = 251.628 to 265.680
+``rst_n``, ``scan_en``, ``scan_*``                 west, M4 and M6     y = 251.628 to 265.680
 ``res0_*``                                        west, M4 and M6     y = 265.884 to 281.436
 ``res1_*``                                        west, M4 and M6     y = 281.680 to 297.232
 ================================================  ==================  ==========================

@@ -141,6 +141,36 @@ tile   30 of 30 (was 30)   20 of 20 (was 19)   none
 top    29 of 30 (was 28)   20 of 20 (was 20)   the subtractor mutant of tile 6
 =====  ==================  ==================  ===============================
 
+At sixteen tiles (``obt_top16``, run 14) the draw caught 26 of 30 and left
+four mutants inside single tiles, which the tile's own draw catches at its
+level. Three of them needed operands that the shared vector lists sent to
+other tiles only, so the edges run now also sends 21 node tests
+(``tests/cases/tile_vectors``: slabs behind the origin, near planes at
+extreme scales, directions in the lowest binades, answers from the exact
+model) through every tile at sixteen tiles:
+
+========  ====================================================  ===============================
+survivor  mutant                                                now
+========  ====================================================  ===============================
+5         tile 6, ``obt_interval``, ``!magnitude_less`` stuck   edges fails (10 errors)
+          at 1 (``exit_xy``)
+8         tile 12, ``obt_plane_sub``, grid exponent bit 6       edges fails (14 errors)
+          stuck at 1
+19        tile 10, ``obt_fp32_normalize``, value bit 24 stuck   edges fails (4 errors)
+          at 0 in the zero-exponent test
+2         tile 6, ``obt_reciprocal``, ``inexact`` stuck at 1    survives
+========  ====================================================  ===============================
+
+Each was shown on a copy of the RTL with that instance mutated and with the
+sign-off's own repeat command on the new bench; the draw itself was not run
+again. Survivor 2 changes no reciprocal with ``scan_en`` low: a sweep of
+all 65,536 significands gave no difference, and an induction proof showed
+that every finish follows exactly three steps on an unchanged divisor when
+starts are at least 8 cycles apart, which the tile's launch logic keeps.
+With ``scan_en`` high every clock gate is open, and that case was not
+analysed, so it stays a survivor. The scripts of that argument were not
+kept.
+
 In the draw the tile's ``ray_done`` mutant fails back_to_back and the top's
 responder mutant fails config. The top's survivor is the subtractor mutant
 shown above to change no output, which the sign-off's own proof does not

@@ -33,6 +33,11 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
 12    top, heavy wires on M4 to M7      GDS, sign-off    +21.2     0         +8.8   0           0      172,529 die
 12    tile, clean clone, sign-off       GDS, sign-off    +12.6     0         +16.7  0           0      9,547 die
 13    both, release 1.0, clean clone    GDS, release     +21.2     0         +8.8   0           0      172,529 die
+14    top16, 88 um spine, copy 2 south  placement        -26.4     n/a       n/a    14,819      n/a    n/a
+14    top16, copy 2 north, 104 um       placement        -104.4    n/a       n/a    123         n/a    331,399 box
+14    top16, skid data band, shares     global route     -27.9     -0.07     +9.3   0           n/a    n/a
+14    top16, route ended at iteration   GDS              +19.4     0         +10.2  0           0      247,652 die
+      1, ECO
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
