@@ -251,8 +251,9 @@ TT     0.70 V, 25 C      ``obt_top_TT.lib``  typical figures
 FF     0.77 V, 0 C       ``obt_top_FF.lib``  hold
 =====  ================  ==================  ===========================
 
-Every view covers function mode only. Shift is timed from the netlists and
-SPEF of both levels, as the block's own flat timing does.
+Each corner also has a view of scan shift (``obt_top_shift_SS.lib`` and
+the others), written in a session of its own from the constraints in shift
+mode. ``obt_top16``'s views are the same files under its own name.
 
 The views' setup and hold arcs include the block's derates, and their clock
 to output arcs do not. A chip timer must put the same 0.95 and 1.05
@@ -312,16 +313,35 @@ bumps and ``VSS`` at 166 on the same 40 um grid. The scan chains each run
 through 310 or 311 top flops and then one tile chain, 4,356 to 4,358 flops
 a chain.
 
+Its sign-off (run 15) reads the clock's mean arrival, from which the port
+budgets count, at 516.6 ps (SS), 389.1 ps (TT) and 316.6 ps (FF), with the
+port registers within 26.4 ps of it and a worst clock slew at a register of
+33.8 ps. The tiles' clock pins are driven about 180 ps before the top's
+registers, as in ``obt_top``. The block draws 288.4 mW in the workload run,
+182.0 mW of it in the tiles, and its shares of the rail budget are met:
+
+======================================  =========  ==========================
+drop                                    limit      measured
+======================================  =========  ==========================
+top, bumps at 40 um                     2%         1.54% VDD, 1.41% VSS
+tile, fed at the top's via stacks       1%         0.47%
+tile and top together                   3%         0.91 to 1.33% (all tiles)
+======================================  =========  ==========================
+
 Known limits and open items
 ---------------------------
 
-Both levels pass sign-off and their release runs (run 13, ``make signoff``
-with ``RELEASE=1`` on a clean clone of release 1.0). What stays open or
-limited:
+``obt_tile`` and ``obt_top`` pass sign-off and their release runs (run 13),
+and all three levels pass sign-off from a clean clone of release 1.1's
+commit (run 15). What stays open or limited:
 
-* DRC ran on 432 of the die's 2,160 windows, as sign-off samples them.
-* The views are function mode only, and the TT view was not compared with
-  flat timing.
+* DRC of ``obt_top`` ran on three draws of 432 of its 2,160 windows (the
+  sign-off's own and seeds 2 and 3), and of ``obt_top16`` on the sign-off's
+  own draw of 680 of 3,400; none found a marker. The two further draws on
+  ``obt_top16`` were not run.
+* The TT views were not compared with flat timing.
+* ``obt_top16``'s detailed route is ended after its first iteration (run 14),
+  and why the router's later iterations stall on it was not found.
 * The tile's views, against which the top is laid out, are written from
   the layout tool's own parasitics, which read about 11% more wire
   capacitance than the final extraction; they err on the slow side. The

@@ -630,8 +630,12 @@ Power
 ~~~~~
 
 Grid, bump pitch and IR shares are those of ``obt_top``: 2% for the top
-and 1% for a tile, 3% summed at every tile. The block draws about
-16 x 11.4 mW in its tiles and about 50 mW at the top, about 235 mW.
+and 1% for a tile, 3% summed at every tile. The plan counted about
+16 x 11.4 mW in the tiles and 50 mW at the top, about 235 mW. Sign-off's
+workload run reads 288 mW, 182 mW of it in the tiles, because the top's
+four bus copies, 9,264 column repeaters and longer spine draw about twice
+the top's share of ``obt_top``. The grid still meets both shares: 1.54% at
+the top and at most 1.33% summed at a tile (run 15).
 
 Differences from the requirements
 ---------------------------------

@@ -239,7 +239,8 @@ The figures of these checks are in the run records and the README. They were
 run on the layouts of the commit named in the README, not yet on every
 landing. In run 13's ``make signoff`` (``RELEASE=1``) on a clean clone of
 ``ae2b7a3``, release 1.0, every one of them passed, and both levels' release
-runs passed with nothing pending. ``signoff-steps-test`` and
+runs passed with nothing pending. In run 15's ``make signoff`` on a clean
+clone of ``af0dde9`` every one of them passed for both tops. ``signoff-steps-test`` and
 ``rc-compare-broken`` also run in CI. The turnaround check and the config case were not run at gate level.
 
 Known weaknesses

@@ -38,6 +38,8 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
 14    top16, skid data band, shares     global route     -27.9     -0.07     +9.3   0           n/a    n/a
 14    top16, route ended at iteration   GDS              +19.4     0         +10.2  0           0      247,652 die
       1, ECO
+15    three levels, clean clone         GDS, sign-off    +17.6     0         +10.2  0           0      247,652 die
+      (top16's figures)
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
@@ -48,4 +50,7 @@ are the whole ``make signoff`` on clean clones of ``d92ea35`` and
 ``b509cc1``, which built the same layouts (``runs/12_last_misses.rst``). Run 13's row is the top's
 figures of the whole ``make signoff`` with the release runs on a clean
 clone of ``ae2b7a3`` (release 1.0), which built the same layouts again
-(``runs/13_flow_against_signoff.rst``).
+(``runs/13_flow_against_signoff.rst``). Run 15's row gives ``obt_top16``'s
+sign-off figures from ``make signoff`` on a clean clone of ``af0dde9``,
+which rebuilt release 1.0's layouts and run 14's to the byte
+(``runs/15_release_1_1.rst``).

@@ -29,3 +29,18 @@ obt_top,setup_slack_ns,0.021204
 obt_top,synth_cells,19906
 obt_top,timed_endpoints,63986
 obt_top,wire_length_um,2.25932e+06
+obt_top16,bench_latency_cycles,33
+obt_top16,bench_node_tests_per_kcycle,2000
+obt_top16,bench_random_pairing_per_kcycle,2000
+obt_top16,cell_area_um2,9731.42
+obt_top16,core_area_um2,200732
+obt_top16,die_area_um2,331399
+obt_top16,excepted_endpoints,32
+obt_top16,exceptions,4
+obt_top16,hold_slack_ns,0.010167
+obt_top16,period_ns,0.889
+obt_top16,power_mw,288.358
+obt_top16,setup_slack_ns,0.017593
+obt_top16,synth_cells,23867
+obt_top16,timed_endpoints,80738
+obt_top16,wire_length_um,3.63543e+06
