@@ -103,5 +103,9 @@ at 7 cores. Its sign-off had taken 78 minutes at 8 cores, and the session
 did not have room for that again after the three, so the three were
 stopped by hand after 74 s, and the summary counts them as failed. The
 release runs of ``obt_tile`` and ``obt_top`` passed in run 13 on the same
-layouts. @@REL16RUN@@
+layouts. For ``obt_top16`` we started its release run again
+at 08:11, at 10 cores, in a clone of ``af0dde9`` whose build folder holds
+the working tree's layout of run 14, which the clean clone had rebuilt to
+the byte, and the run's recorded figures. It had not finished when the
+session ended, so ``obt_top16`` has no release verdict yet.
 
