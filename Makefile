@@ -160,6 +160,7 @@ handoff: pg-netlists
 	cp build/flow_top/views/obt_top_shift_SS.lib build/flow_top/views/obt_top_shift_TT.lib \
 		build/flow_top/views/obt_top_shift_FF.lib $(HANDOFF)/obt_top/
 	ls -l $(HANDOFF)/obt_tile $(HANDOFF)/obt_top
+	$(MAKE) --no-print-directory handoff16
 
 # The sixteen-tile top goes to a folder of its own beside the release's, with the same files as obt_top. Its
 # tile is the one in build/handoff/obt_tile. Every input is looked for first, so that a missing one stops the

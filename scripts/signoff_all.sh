@@ -69,7 +69,7 @@ run_step abstract make -k --no-print-directory lef-check lef-check-broken lef-ch
 run_step ir-drop make -k --no-print-directory ir-check ir-check16
 run_step vt-share make -k --no-print-directory vt-check vt-check16 vt-check-broken vt-check16-broken ir-check-broken \
     ir-check16-broken
-run_step hand-off make --no-print-directory handoff handoff16
+run_step hand-off make --no-print-directory handoff
 
 # RELEASE BARS
 # RELEASE=1 adds each level's release run (signoff run --release) once every step above has passed, the three
