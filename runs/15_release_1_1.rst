@@ -88,7 +88,12 @@ func     +17.6 / +138.0 / +197.4       +22.6 / +16.4 / +10.2
 shift    +2025.3 / +2293.2 / +2425.9   +22.6 / +16.4 / +10.2
 =======  ============================  ======================
 
-It sustains 2,000 node tests per kilocycle at 33 cycles of latency, draws
+The clock tree's own report (``runs/clock_obt_top16.txt``, written by
+``flow/top/cts_repair.tcl`` after the tree) gives the latency from 178.5 ps
+at a tile's clock pin to 567.7 ps at the top's latest register, with the
+tiles' pins driven early by their own insertion delay; sign-off reads the
+top's registers within 43.7 ps of each other. It sustains 2,000 node tests
+per kilocycle at 33 cycles of latency, draws
 288.4 mW, drops 1.54% (VDD) and 1.41% (VSS) in the top's grid and 0.91 to
 1.33% summed at its tiles, and its worst slew is 247.8 ps against a tile
 pin's 257.7 ps at SS. The DRC drew 680 of 3,400 windows and found no
