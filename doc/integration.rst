@@ -332,8 +332,9 @@ Known limits and open items
 ---------------------------
 
 ``obt_tile`` and ``obt_top`` pass sign-off and their release runs (run 13),
-and all three levels pass sign-off from a clean clone of release 1.1's
-commit (run 15). What stays open or limited:
+all three levels pass sign-off from a clean clone of release 1.1's commit,
+and ``obt_top16`` passes its release run (run 15). What stays open or
+limited:
 
 * DRC of ``obt_top`` ran on three draws of 432 of its 2,160 windows (the
   sign-off's own and seeds 2 and 3), and of ``obt_top16`` on the sign-off's

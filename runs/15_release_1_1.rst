@@ -111,6 +111,16 @@ release runs of ``obt_tile`` and ``obt_top`` passed in run 13 on the same
 layouts. For ``obt_top16`` we started its release run again
 at 08:11, at 10 cores, in a clone of ``af0dde9`` whose build folder holds
 the working tree's layout of run 14, which the clean clone had rebuilt to
-the byte, and the run's recorded figures. It had not finished when the
-session ended, so ``obt_top16`` has no release verdict yet.
+the byte, with the figures that this run recorded (committed in
+``04253d4``). It passed at 09:18 (``runs/signoff_release_obt_top16.txt``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3993 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS obt_top16: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 is therefore ``af0dde9``: ``obt_top16`` with its release run
+passed, and ``obt_tile`` and ``obt_top`` as released in 1.0, rebuilt to the
+byte.
 
