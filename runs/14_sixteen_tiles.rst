@@ -17,7 +17,7 @@ ports, so the macro carries its own name in every view. Synthesis keeps the
 wrapper's instance, and every name gains the prefix ``u_top.``. The flow's
 name queries take an optional prefix, and the flow log lists the four
 dispatch fences and the ray-bus fence (finding D5). The first synthesis gave
-23,883 cells and 9,943 registers. obt_top's netlist, synthesized with the
+23,883 cells by the synthesis report (23,867 by sign-off's count) and 9,943 registers. obt_top's netlist, synthesized with the
 new file in the RTL list, is byte-identical to release 1.0's.
 
 Floorplan and spine
