@@ -14,7 +14,7 @@ include mk/rc.mk
 
 .PHONY: ci model-check unit bench tiles16 fourstate mutants-check function-tile function-top early-tile early-top \
 	floorplan-check size top-inputs pictures top-floorplan-check top16-floorplan-check top-final-checks handoff signoff \
-	signoff-steps-test
+	signoff-steps-test survivor-proof survivor-proof-broken
 
 # REFERENCE MODEL
 model-check:
@@ -43,6 +43,31 @@ fourstate:
 mutants-check:
 	bash tests/run_mutants.sh
 	bash tests/run_mutants.sh --self-test
+
+# PROOFS THAT A SURVIVING MUTANT CHANGES NO OUTPUT
+# The reciprocal's inexact flag is 1 at every finish in function mode (doc/verification.rst, section Mutants
+# and weaknesses).
+survivor-proof:
+	bash tests/formal/run_proofs.sh
+
+# Each bad input must fail the one proof it names, with a counterexample; without the prover every task must
+# end as ERROR.
+FORMAL_CASE = bash tests/formal/run_proofs.sh --patch tests/cases/formal/$(1).patch --out build/formal/$(1) \
+	> build/formal/$(1).txt
+
+survivor-proof-broken:
+	mkdir -p build/formal
+	! $(call FORMAL_CASE,remainder_start_zero)
+	grep -q '^FAIL obt_reciprocal_inexact proof (FAIL' build/formal/remainder_start_zero.txt
+	test "$$(grep -c '^FAIL' build/formal/remainder_start_zero.txt)" = 1
+	! $(call FORMAL_CASE,launch_spacing_short)
+	grep -q '^FAIL obt_tile_divider_schedule proof (FAIL' build/formal/launch_spacing_short.txt
+	test "$$(grep -c '^FAIL' build/formal/launch_spacing_short.txt)" = 1
+	! $(call FORMAL_CASE,direction_reload)
+	grep -q '^FAIL obt_tile_divider_schedule proof (FAIL' build/formal/direction_reload.txt
+	test "$$(grep -c '^FAIL' build/formal/direction_reload.txt)" = 1
+	! PATH=/usr/bin:/bin bash tests/formal/run_proofs.sh --out build/formal/no_prover > build/formal/no_prover.txt
+	grep -q '^ERROR input: sby not found' build/formal/no_prover.txt
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING
 FUNCTION_CHECKS ?= lock,design,bench,mutants

@@ -158,18 +158,49 @@ survivor  mutant                                                now
           stuck at 1
 19        tile 10, ``obt_fp32_normalize``, value bit 24 stuck   edges fails (4 errors)
           at 0 in the zero-exponent test
-2         tile 6, ``obt_reciprocal``, ``inexact`` stuck at 1    survives
+2         tile 6, ``obt_reciprocal``, ``inexact`` stuck at 1    survives; proved to change no
+                                                                output in function mode
 ========  ====================================================  ===============================
 
 Each was shown on a copy of the RTL with that instance mutated and with the
 sign-off's own repeat command on the new bench; the draw itself was not run
-again. Survivor 2 changes no reciprocal with ``scan_en`` low: a sweep of
-all 65,536 significands gave no difference, and an induction proof showed
-that every finish follows exactly three steps on an unchanged divisor when
-starts are at least 8 cycles apart, which the tile's launch logic keeps.
-With ``scan_en`` high every clock gate is open, and that case was not
-analysed, so it stays a survivor. The scripts of that argument were not
-kept.
+again.
+
+Survivor 2 changes no output in function mode (``scan_en`` low), by two
+property proofs in ``tests/formal`` (``make survivor-proof``, SymbiYosys with
+Yices; about 10 s):
+
+* ``obt_reciprocal_inexact``: given a first cycle, two more steps and a
+  finish on a divisor that does not change over those four cycles, the
+  remainder at every finish is non-zero unless the divisor's significand is a
+  power of two, whose rounding does not read it. ``inexact`` is read only at
+  a finish, so stuck at 1 it changes nothing. The check is bounded (20 steps
+  of a model with both clock edges), from an arbitrary state of the divider;
+  it is complete because the first cycle overwrites the remainder, so nothing
+  before it reaches the finish.
+* ``obt_tile_divider_schedule``: from reset, whatever the start queue and the
+  result queue do, each of the tile's three dividers gets exactly that: at
+  every finish, a first three cycles before, steps in those three cycles and
+  no load of the direction register's clock gate in them. Proved for all time
+  by induction (depth 16). The harness reads the enables from the RTL; that
+  each divider reads the direction register of its axis is taken from the
+  RTL, not proved.
+
+Both have covers that reach a finish, so neither holds vacuously.
+``make survivor-proof-broken`` shows each failing on a bad input: a division
+that starts from a zero remainder, a tile that may start a node 3 cycles after
+the last (4 would still hold here), and a direction register that loads again
+while its divider runs (``tests/cases/formal``); without the prover every task
+ends as ERROR. Both run in CI.
+
+With ``scan_en`` high the RTL opens every clock gate, so the direction
+registers load every cycle and the mutant could show. That is not a mode the
+RTL has a function for: in the netlist ``scan_en`` high shifts the chains,
+and no flop captures function data. The bench holds ``scan_en`` low, as the
+function mode requires, so no run of it can catch this mutant, and it stays a
+survivor in the sign-off's count. A scan test on the netlist, captured from a
+loaded state with a zero remainder, could catch the matching fault; none is
+run here.
 
 In the draw the tile's ``ray_done`` mutant fails back_to_back and the top's
 responder mutant fails config. The top's survivor is the subtractor mutant
@@ -210,6 +241,10 @@ slice columns            sliced bits within 1 um of their sites in the routed   
                                                                                 larger flop
 kept mutants             the patches of earlier survivors against the runs      a mutant that changes no
 (``mutants-check``)      they name                                              output
+survivor proofs          the reciprocal's inexact flag is 1 at every finish     a zero start remainder, a
+(``survivor-proof``)     in function mode, and the tile's dividers get the      start 3 cycles after the
+                         schedule that this needs                               last, a direction reload
+                                                                                (``formal/``), no prover
 four-state runs          no valid or ready output unknown after reset           (in the bench)
 scan output in function  ``scan_out`` holds its value with ``scan_en`` low, on  ``scan_out[24]`` driven by
 mode (``tiles16``)       the RTL in the twelve 16-tile runs (``+scan_hold``)    a node-bus flop
@@ -240,8 +275,9 @@ run on the layouts of the commit named in the README, not yet on every
 landing. In run 13's ``make signoff`` (``RELEASE=1``) on a clean clone of
 ``ae2b7a3``, release 1.0, every one of them passed, and both levels' release
 runs passed with nothing pending. In run 15's ``make signoff`` on a clean
-clone of ``af0dde9`` every one of them passed for both tops. ``signoff-steps-test`` and
-``rc-compare-broken`` also run in CI. The turnaround check and the config case were not run at gate level.
+clone of ``af0dde9`` every one of them passed for both tops. ``signoff-steps-test``,
+``rc-compare-broken`` and both survivor-proof targets also run in CI; the
+survivor proofs were added after run 15. The turnaround check and the config case were not run at gate level.
 
 Known weaknesses
 ----------------
