@@ -336,10 +336,10 @@ all three levels pass sign-off from a clean clone of release 1.1's commit,
 and ``obt_top16`` passes its release run (run 15). What stays open or
 limited:
 
-* DRC of ``obt_top`` ran on three draws of 432 of its 2,160 windows (the
-  sign-off's own and seeds 2 and 3), and of ``obt_top16`` on the sign-off's
-  own draw of 680 of 3,400; none found a marker. The two further draws on
-  ``obt_top16`` were not run.
+* DRC of ``obt_top`` ran on three draws of 432 of its 2,160 windows, and
+  of ``obt_top16`` on three draws of 680 of its 3,400 (the sign-off's own
+  and seeds 2 and 3 on each); none found a marker. The draws may overlap,
+  and neither whole die was checked.
 * The TT views were not compared with flat timing.
 * ``obt_top16``'s detailed route is ended after its first iteration (run 14),
   and why the router's later iterations stall on it was not found.

@@ -316,8 +316,8 @@ These are listed as found; none of them fails a check.
   router's closing pass and the ECO's incremental routes clear the rest.
   Why its later iterations stall on M7 shorts at the tiles' east ends, with
   the same loads over a near tile as ``obt_top``'s, was not found.
-* DRC of ``obt_top``'s release layout ran on three draws of 432 of its
-  2,160 windows: the sign-off's own and two more (``--seed 2`` and
-  ``--seed 3``), which may overlap. ``obt_top16``'s ran on the sign-off's own
-  draw of 680 of its 3,400 windows only; its two further draws were started
-  and stopped for time. Neither whole die was checked.
+* DRC of each top's release layout ran on three draws: the sign-off's own
+  and two more (``--seed 2`` and ``--seed 3``), which may overlap; 432 of
+  ``obt_top``'s 2,160 windows and 680 of ``obt_top16``'s 3,400 each time.
+  None found a marker (``runs/drc_seeds_obt_top.txt``,
+  ``runs/drc_seeds_obt_top16.txt``). Neither whole die was checked.

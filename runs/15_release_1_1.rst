@@ -5,7 +5,7 @@ Three levels from a clean clone
 ``af0dde9`` from 06:10 UTC on 2026-12-26, with no step by hand. It builds
 the tile and both tops from the checkout, runs each level's whole sign-off
 and the own checks of both tops, and then each level's release run. The
-summary is ``runs/signoff_all_summary.txt``.
+summary is ``runs/signoff_all_summary_run15.txt``.
 
 Rebuilt layouts
 ---------------
@@ -49,8 +49,24 @@ again for release 1.1. The same two draws on ``obt_top16`` were started
 beside its first sign-off run, at 3 cores each. Its sample is 680 windows,
 and after about 20 minutes each draw had reached 39 of them, which puts a
 draw at several hours on the cores left to it. We stopped them to give the
-cores to the clean clone's runs, so ``obt_top16``'s layout has only the
-sign-off's own draw.
+cores to the clean clone's runs.
+
+The two draws on ``obt_top16`` ran after the tag, on 2026-12-26 from 09:32
+to 10:39 UTC, side by side at 7 cores each with the machine otherwise idle
+(``signoff run signoff/obt_top16.toml --only drc --seed N -j 7``, each with
+its own ``--out``). They read the files that the release run read, whose
+DEF and GDS the clean clone rebuilt to the byte (the same SHA-256 in both
+reports; ``runs/drc_seeds_obt_top16.txt``):
+
+=======  ===========  ==========  ==========================  ==========
+draw     windows      markers     markers of the stock rules  time
+=======  ===========  ==========  ==========================  ==========
+seed 2   680 of 3400  0           521,198 (not judged)        3,968 s
+seed 3   680 of 3400  0           521,223 (not judged)        3,990 s
+=======  ===========  ==========  ==========================  ==========
+
+Neither found a marker, so ``obt_top16`` needs no fix, and release 1.1
+stands as tagged.
 
 Sign-off and own checks
 -----------------------

@@ -53,4 +53,5 @@ clone of ``ae2b7a3`` (release 1.0), which built the same layouts again
 (``runs/13_flow_against_signoff.rst``). Run 15's row gives ``obt_top16``'s
 sign-off figures from ``make signoff`` on a clean clone of ``af0dde9``,
 which rebuilt release 1.0's layouts and run 14's to the byte
-(``runs/15_release_1_1.rst``).
+(``runs/15_release_1_1.rst``); that record also holds the two further DRC
+draws on each top's release layout, ``obt_top16``'s run after the tag.
