@@ -72,23 +72,23 @@ run_step vt-share make -k --no-print-directory vt-check vt-check16 vt-check-brok
 run_step hand-off make --no-print-directory handoff
 
 # RELEASE BARS
-# RELEASE=1 adds each level's release run (signoff run --release) once every step above has passed, the three
-# side by side, each in a folder of its own. A release run judges the same layouts again with the
-# release-only bars, and nothing may stand pending.
+# RELEASE=1 adds each level's release run (signoff run --release) once every step above has passed, each in a
+# folder of its own. A release run judges the same layouts again with the release-only bars, and nothing may
+# stand pending. The tile's and obt_top's runs go side by side, and obt_top16's follows them on the cores they
+# free: with all three side by side, the machine's 47 GB ran out and obt_top16's run was killed (run 16).
 if [ -n "${RELEASE:-}" ]; then
     if [ "$failed" -eq 0 ]; then
         rm -rf build/signoff_release
         mkdir -p build/signoff_release
-        run_step tile-release signoff run signoff/obt_tile.toml --release -j "${RELEASE_TILE_JOBS:-3}" \
+        run_step tile-release signoff run signoff/obt_tile.toml --release -j "${RELEASE_TILE_JOBS:-5}" \
             --out build/signoff_release/obt_tile &
         tile_release=$!
-        run_step top-release signoff run signoff/obt_top.toml --release -j "${RELEASE_TOP_JOBS:-5}" \
+        run_step top-release signoff run signoff/obt_top.toml --release -j "${RELEASE_TOP_JOBS:-8}" \
             --out build/signoff_release/obt_top &
         top_release=$!
-        run_step top16-release signoff run signoff/obt_top16.toml --release -j "${RELEASE_TOP16_JOBS:-7}" \
-            --out build/signoff_release/obt_top16 &
-        top16_release=$!
-        background_failed $tile_release $top_release $top16_release
+        background_failed $tile_release $top_release
+        run_step top16-release signoff run signoff/obt_top16.toml --release -j "${RELEASE_TOP16_JOBS:-12}" \
+            --out build/signoff_release/obt_top16
     else
         echo "release runs not started: $failed step(s) failed" | tee -a "$out/summary.txt"
     fi
