@@ -163,8 +163,10 @@ survivor  mutant                                                now
 ========  ====================================================  ===============================
 
 Each was shown on a copy of the RTL with that instance mutated and with the
-sign-off's own repeat command on the new bench; the draw itself was not run
-again.
+sign-off's own repeat command on the new bench. In run 16 the sign-off's
+draw ran again on the new bench: it caught 29 of 30 and 20 of 20 control
+mutants (two control mutants set aside by its own rule and redrawn), and
+survivor 2 is the one left.
 
 Survivor 2 changes no output in function mode (``scan_en`` low), by two
 property proofs in ``tests/formal`` (``make survivor-proof``, SymbiYosys with
@@ -275,7 +277,8 @@ run on the layouts of the commit named in the README, not yet on every
 landing. In run 13's ``make signoff`` (``RELEASE=1``) on a clean clone of
 ``ae2b7a3``, release 1.0, every one of them passed, and both levels' release
 runs passed with nothing pending. In run 15's ``make signoff`` on a clean
-clone of ``af0dde9`` every one of them passed for both tops. ``signoff-steps-test``,
+clone of ``af0dde9`` every one of them passed for both tops, and again in
+run 16's on a clean clone of ``0e184eb``. ``signoff-steps-test``,
 ``rc-compare-broken`` and both survivor-proof targets also run in CI; the
 survivor proofs were added after run 15. The turnaround check and the config case were not run at gate level.
 

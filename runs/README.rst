@@ -40,6 +40,8 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
       1, ECO
 15    three levels, clean clone         GDS, sign-off    +17.6     0         +10.2  0           0      247,652 die
       (top16's figures)
+16    three levels, clean clone, with   GDS, sign-off,   +17.6     0         +10.2  0           0      247,652 die
+      release runs (top16's figures)    release
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
@@ -54,4 +56,7 @@ clone of ``ae2b7a3`` (release 1.0), which built the same layouts again
 sign-off figures from ``make signoff`` on a clean clone of ``af0dde9``,
 which rebuilt release 1.0's layouts and run 14's to the byte
 (``runs/15_release_1_1.rst``); that record also holds the two further DRC
-draws on each top's release layout, ``obt_top16``'s run after the tag.
+draws on each top's release layout, ``obt_top16``'s run after the tag. Run
+16 is the same ``make signoff`` with its release runs on a clean clone of
+``0e184eb``; it rebuilt every layout to the byte and gave the same figures
+(``runs/16_release_runs.rst``).
