@@ -51,7 +51,7 @@ survivor-proof:
 	bash tests/formal/run_proofs.sh
 
 # Each bad input must fail the one proof it names, with a counterexample; without the prover every task must
-# end as ERROR.
+# end as ERROR, and a cover task that reaches fewer covers than its harness has must fail.
 FORMAL_CASE = bash tests/formal/run_proofs.sh --patch tests/cases/formal/$(1).patch --out build/formal/$(1) \
 	> build/formal/$(1).txt
 
@@ -68,6 +68,8 @@ survivor-proof-broken:
 	test "$$(grep -c '^FAIL' build/formal/direction_reload.txt)" = 1
 	! PATH=/usr/bin:/bin bash tests/formal/run_proofs.sh --out build/formal/no_prover > build/formal/no_prover.txt
 	grep -q '^ERROR input: sby not found' build/formal/no_prover.txt
+	! TILE_COVERS=4 bash tests/formal/run_proofs.sh --out build/formal/cover_count > build/formal/cover_count.txt
+	grep -q '^FAIL obt_tile_divider_schedule cover (3 of 4 covers reached' build/formal/cover_count.txt
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING
 FUNCTION_CHECKS ?= lock,design,bench,mutants

@@ -193,7 +193,11 @@ Both have covers that reach a finish, so neither holds vacuously.
 that starts from a zero remainder, a tile that may start a node 3 cycles after
 the last (4 would still hold here), and a direction register that loads again
 while its divider runs (``tests/cases/formal``); without the prover every task
-ends as ERROR. Both run in CI.
+ends as ERROR, and a cover task passes only when it reached every cover of
+its harness (seen failing when told to expect one more). Both targets run
+in CI. The tile's harness repeats the tile's port list, to leave every input
+free; binding it into the tile instead was tried and lost its properties in
+the prover's script, which the cover count now catches.
 
 With ``scan_en`` high the RTL opens every clock gate, so the direction
 registers load every cycle and the mutant could show. That is not a mode the

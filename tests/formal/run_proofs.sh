@@ -59,6 +59,10 @@ write_sby obt_reciprocal_inexact on bmc 20 20 \
 write_sby obt_tile_divider_schedule off prove 16 24 \
   $tile_files ICGx1_ASAP7_75t_L.v
 
+# A cover task passes only when it reached every cover statement that its harness has, so that a harness
+# whose properties were lost cannot pass. TILE_COVERS is for the bad case that wants one more.
+declare -A covers=([obt_reciprocal_inexact]=1 [obt_tile_divider_schedule]=${TILE_COVERS:-3})
+
 status=0
 for name in obt_reciprocal_inexact obt_tile_divider_schedule; do
   for task in proof cover; do
@@ -69,6 +73,12 @@ for name in obt_reciprocal_inexact obt_tile_divider_schedule; do
       FAIL) verdict=FAIL; status=1 ;;
       *) verdict=ERROR; status=1; result=${result:-no result} ;;
     esac
+    reached=$(grep -c 'Reached cover statement' "$out/${name}_$task.log")
+    if [ "$task" = cover ] && [ "$verdict" = PASS ] && [ "$reached" -ne "${covers[$name]}" ]; then
+      verdict=FAIL
+      status=1
+      result="$reached of ${covers[$name]} covers reached"
+    fi
     echo "$verdict $name $task ($result, log $out/${name}_$task.log)"
   done
 done
