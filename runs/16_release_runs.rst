@@ -77,9 +77,16 @@ has not yet run end to end.
 
 ``obt_top16``'s release run was started again by hand in the same clone at
 13:32, at 7 cores, beside the other two (``signoff run
-signoff/obt_top16.toml --release -j 7``). At 14:36 it had passed every
-check but ``drc``, ``levels``, ``goals`` and ``record``, with its DRC at 368
-of 680 windows; this record was written then.
+signoff/obt_top16.toml --release -j 7``). It passed at 15:00, with the same
+lines of verdicts as run 15's release run (``runs/signoff_release_obt_top16.txt``):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS obt_top16: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So every level's release run passed on layouts rebuilt from a clean clone,
+and only ``obt_top16``'s was started by hand.
 
 ``obt_top16``'s release run of run 15 (``runs/signoff_release_obt_top16.txt``)
 judged the same files: this clone rebuilt its DEF and GDS to the byte.
