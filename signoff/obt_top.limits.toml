@@ -111,3 +111,8 @@ max = 38
 [[goal]]
 figure = "die_area_um2"
 max = 214000
+
+# Power of the workload run (1.5 node tests per cycle), with the top's share brought back to its plan.
+[[goal]]
+figure = "power_mw"
+max = 175

@@ -106,3 +106,8 @@ min = 1990
 [[goal]]
 figure = "bench_latency_cycles"
 max = 38
+
+# Power of the workload run (two node tests per cycle), with the top's share brought back to its plan.
+[[goal]]
+figure = "power_mw"
+max = 245
