@@ -13,6 +13,7 @@ module obt_dispatch #(
   input  logic [1:0]         head0_older,
   input  logic               head0_reserved,
   input  logic [TILES-1:0]   head0_tile,
+  input  logic [(TILES+3)/4-1:0] head0_group,  // registered with the head
   input  logic [5:0]         head0_slot,
   input  logic [575:0]       head0_data,
   output logic               pop0,
@@ -24,6 +25,7 @@ module obt_dispatch #(
   input  logic [1:0]         head1_older,
   input  logic               head1_reserved,
   input  logic [TILES-1:0]   head1_tile,
+  input  logic [(TILES+3)/4-1:0] head1_group,  // registered with the head
   input  logic [5:0]         head1_slot,
   input  logic [575:0]       head1_data,
   output logic               pop1,
@@ -166,9 +168,40 @@ module obt_dispatch #(
   assign take0 = take0_q;
   assign take1 = take1_q;
 
+  // COPY ENABLES
+  // A copy loads only for a node sent into its own group. Its enable is built from the head and busy bits of
+  // its own four tiles rather than as send0 gated by the group, so that it stays as short as the old enable.
+  // Both ports' heads can meet in one group only when they name the same tile.
+  logic [Groups-1:0] load0;
+  logic [Groups-1:0] load1;
+
+  always_comb begin
+    for (int g = 0; g < Groups; g++) begin
+      logic group_busy0;
+      logic group_busy1;
+      logic group_same;
+      logic group_ready0;
+      logic group_ready1;
+
+      group_busy0 = 1'b0;
+      group_busy1 = 1'b0;
+      group_same = 1'b0;
+      for (int t = 4 * g; t < 4 * g + 4 && t < TILES; t++) begin
+        group_busy0 = group_busy0 || (head0_tile[t] && (busy_q[t] & head0_slot) != 6'b0);
+        group_busy1 = group_busy1 || (head1_tile[t] && (busy_q[t] & head1_slot) != 6'b0);
+        group_same = group_same || (head0_tile[t] && head1_tile[t]);
+      end
+      group_same = group_same && !reserved0 && !reserved1;
+      group_ready0 = head0_valid && !group_busy0 && !older_same_ray0 && !held0;
+      group_ready1 = head1_valid && !group_busy1 && !older_same_ray1 && !held1;
+      load0[g] = head0_group[g] && group_ready0 && !(group_ready1 && group_same && !head0_first);
+      load1[g] = head1_group[g] && group_ready1 && !(group_ready0 && group_same && head0_first);
+    end
+  end
+
   // DISPATCH REGISTERS
-  // Every group keeps its own copy, loaded on the same decision as the take bits. The copies are
-  // identical on purpose: each one is placed beside its four tiles, so they must not be merged.
+  // Every group keeps its own copy, placed beside its four tiles, so the copies must not be merged. A copy
+  // that does not load keeps its old value, which its tiles do not take.
   for (genvar g = 0; g < Groups; g++) begin : g_bus
     logic         bus0_clk;
     logic         bus1_clk;
@@ -179,14 +212,14 @@ module obt_dispatch #(
 
     obt_clock_gate u_bus0_gate (
       .clk         (clk),
-      .enable      (send0),
+      .enable      (load0[g]),
       .test_enable (scan_en),
       .gated_clk   (bus0_clk)
     );
 
     obt_clock_gate u_bus1_gate (
       .clk         (clk),
-      .enable      (send1),
+      .enable      (load1[g]),
       .test_enable (scan_en),
       .gated_clk   (bus1_clk)
     );
@@ -253,5 +286,27 @@ module obt_dispatch #(
 
   no_take_busy0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(send0 && busy_by_tag[tag0]));
   no_take_busy1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(send1 && busy_by_tag[tag1]));
+
+  // A copy loads exactly when its port sends a node into one of its tiles.
+  logic [Groups-1:0] into_group0;
+  logic [Groups-1:0] into_group1;
+
+  always_comb begin
+    into_group0 = '0;
+    into_group1 = '0;
+    for (int t = 0; t < TILES; t++) begin
+      into_group0[t / 4] = into_group0[t / 4] || (send0 && head0_tile[t]);
+      into_group1[t / 4] = into_group1[t / 4] || (send1 && head1_tile[t]);
+    end
+  end
+
+  for (genvar g = 0; g < Groups; g++) begin : g_copy_check
+    copy_load0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) load0[g] == into_group0[g]);
+    copy_load1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) load1[g] == into_group1[g]);
+    copy_loads0: cover property (@(posedge clk) disable iff (rst_n !== 1'b1) load0[g]);
+    copy_loads1: cover property (@(posedge clk) disable iff (rst_n !== 1'b1) load1[g]);
+    copy_idle0: cover property (@(posedge clk) disable iff (rst_n !== 1'b1) send0 && !load0[g]);
+    copy_idle1: cover property (@(posedge clk) disable iff (rst_n !== 1'b1) send1 && !load1[g]);
+  end
 
 endmodule

@@ -32,10 +32,13 @@ module obt_node_intake #(
   output logic [1:0]   head_older,     // other-port entries older than the head
   output logic         head_reserved,
   output logic [TILES-1:0] head_tile,  // one-hot
+  output logic [(TILES+3)/4-1:0] head_group, // one-hot, zero for a reserved tag
   output logic [5:0]   head_slot,      // one-hot
   output logic [575:0] head_data,
   input  logic         pop
 );
+
+  localparam int Groups = (TILES + 3) / 4;
 
   logic         head_valid_q;
   logic         head_mark_q;
@@ -43,6 +46,7 @@ module obt_node_intake #(
   logic [6:0]   head_tag_q;
   logic         head_reserved_q;
   logic [TILES-1:0] head_tile_q;
+  logic [Groups-1:0] head_group_q;
   logic [5:0]   head_slot_q;
   logic [575:0] head_data_q;
   logic         spare_valid_q;
@@ -51,6 +55,7 @@ module obt_node_intake #(
   logic [6:0]   spare_tag_q;
   logic         spare_reserved_q;
   logic [TILES-1:0] spare_tile_q;
+  logic [Groups-1:0] spare_group_q;
   logic [5:0]   spare_slot_q;
   logic [575:0] spare_data_q;
   logic         ready_q;
@@ -75,6 +80,7 @@ module obt_node_intake #(
   assign head_older = head_older_q;
   assign head_reserved = head_reserved_q;
   assign head_tile = head_tile_q;
+  assign head_group = head_group_q;
   assign head_slot = head_slot_q;
   assign head_data = head_data_q;
 
@@ -83,6 +89,7 @@ module obt_node_intake #(
   logic             in_reserved;
   logic [TILES-1:0] in_tile;
   logic [5:0]       in_slot;
+  logic [Groups-1:0] in_group;
 
   assign in_reserved = (in_tag[2:1] == 2'b11) || (32'(in_tag[6:3]) >= TILES);
 
@@ -92,6 +99,13 @@ module obt_node_intake #(
     end
     for (int s = 0; s < 6; s++) begin
       in_slot[s] = (32'(in_tag[2:0]) == s);
+    end
+  end
+
+  // The dispatch copy of a group loads only for a node of that group, so the group is decoded here as well.
+  always_comb begin
+    for (int g = 0; g < Groups; g++) begin
+      in_group[g] = !in_reserved && (32'(in_tag[6:3]) / 4 == g);
     end
   end
 
@@ -191,6 +205,7 @@ module obt_node_intake #(
     head_tag_q <= spare_valid_q ? spare_tag_q : in_tag;
     head_reserved_q <= spare_valid_q ? spare_reserved_q : in_reserved;
     head_tile_q <= spare_valid_q ? spare_tile_q : in_tile;
+    head_group_q <= spare_valid_q ? spare_group_q : in_group;
     head_slot_q <= spare_valid_q ? spare_slot_q : in_slot;
     head_data_q <= spare_valid_q ? spare_data_q : in_data;
   end
@@ -199,6 +214,7 @@ module obt_node_intake #(
     spare_tag_q <= in_tag;
     spare_reserved_q <= in_reserved;
     spare_tile_q <= in_tile;
+    spare_group_q <= in_group;
     spare_slot_q <= in_slot;
     spare_data_q <= in_data;
   end

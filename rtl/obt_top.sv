@@ -86,6 +86,7 @@ module obt_top #(
   logic [1:0]   head0_older;
   logic         head0_reserved;
   logic [TILES-1:0] head0_tile;
+  logic [BusGroups-1:0] head0_group;
   logic [5:0]   head0_slot;
   logic [575:0] head0_data;
   logic [1:0]   entry1_valid;
@@ -94,6 +95,7 @@ module obt_top #(
   logic [1:0]   head1_older;
   logic         head1_reserved;
   logic [TILES-1:0] head1_tile;
+  logic [BusGroups-1:0] head1_group;
   logic [5:0]   head1_slot;
   logic [575:0] head1_data;
 
@@ -122,6 +124,7 @@ module obt_top #(
     .head_older  (head0_older),
     .head_reserved (head0_reserved),
     .head_tile   (head0_tile),
+    .head_group  (head0_group),
     .head_slot   (head0_slot),
     .head_data   (head0_data),
     .pop         (pop0)
@@ -152,6 +155,7 @@ module obt_top #(
     .head_older  (head1_older),
     .head_reserved (head1_reserved),
     .head_tile   (head1_tile),
+    .head_group  (head1_group),
     .head_slot   (head1_slot),
     .head_data   (head1_data),
     .pop         (pop1)
@@ -187,6 +191,7 @@ module obt_top #(
     .head0_older     (head0_older),
     .head0_reserved  (head0_reserved),
     .head0_tile      (head0_tile),
+    .head0_group     (head0_group),
     .head0_slot      (head0_slot),
     .head0_data      (head0_data),
     .pop0            (pop0),
@@ -196,6 +201,7 @@ module obt_top #(
     .head1_older     (head1_older),
     .head1_reserved  (head1_reserved),
     .head1_tile      (head1_tile),
+    .head1_group     (head1_group),
     .head1_slot      (head1_slot),
     .head1_data      (head1_data),
     .pop1            (pop1),
