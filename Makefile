@@ -51,7 +51,9 @@ survivor-proof:
 	bash tests/formal/run_proofs.sh
 
 # Each bad input must fail the one proof it names, with a counterexample; without the prover every task must
-# end as ERROR, and a cover task that reaches fewer covers than its harness has must fail.
+# end as ERROR, and a cover task that reaches fewer covers than its harness has must fail. The old copy
+# enable fails the copy-enable harness at both sizes, and its cover tasks too, because port 0's copies then
+# never stay idle while the port sends.
 FORMAL_CASE = bash tests/formal/run_proofs.sh --patch tests/cases/formal/$(1).patch --out build/formal/$(1) \
 	> build/formal/$(1).txt
 
@@ -66,6 +68,10 @@ survivor-proof-broken:
 	! $(call FORMAL_CASE,direction_reload)
 	grep -q '^FAIL obt_tile_divider_schedule proof (FAIL' build/formal/direction_reload.txt
 	test "$$(grep -c '^FAIL' build/formal/direction_reload.txt)" = 1
+	! $(call FORMAL_CASE,copy_enable_send)
+	grep -q '^FAIL obt_copy_enable16 proof (FAIL' build/formal/copy_enable_send.txt
+	grep -q '^FAIL obt_copy_enable12 proof (FAIL' build/formal/copy_enable_send.txt
+	test "$$(grep -vc '^PASS\|^FAIL obt_copy_enable' build/formal/copy_enable_send.txt)" = 0
 	! PATH=/usr/bin:/bin bash tests/formal/run_proofs.sh --out build/formal/no_prover > build/formal/no_prover.txt
 	grep -q '^ERROR input: sby not found' build/formal/no_prover.txt
 	! TILE_COVERS=4 bash tests/formal/run_proofs.sh --out build/formal/cover_count > build/formal/cover_count.txt

@@ -170,7 +170,7 @@ survivor 2 is the one left.
 
 Survivor 2 changes no output in function mode (``scan_en`` low), by two
 property proofs in ``tests/formal`` (``make survivor-proof``, SymbiYosys with
-Yices; about 10 s):
+Yices, about 20 s together with the copy-enable proof below):
 
 * ``obt_reciprocal_inexact``: given a first cycle, two more steps and a
   finish on a divisor that does not change over those four cycles, the
@@ -212,6 +212,64 @@ In the draw the tile's ``ray_done`` mutant fails back_to_back and the top's
 responder mutant fails config. The top's survivor is the subtractor mutant
 shown above to change no output, which the sign-off's own proof does not
 settle within its time limit.
+
+Dispatch copy enables
+---------------------
+
+``make survivor-proof`` also proves the enables of the dispatch copies. Each
+copy of a port's node bus (one per group of four tiles) loads only for a node
+sent into its own group. A copy that loads too often changes no port of the
+block, so only the dispatcher's ``copy_load`` assertion and this proof can
+see it.
+
+* ``obt_copy_enable``: the two node intakes and the dispatcher, wired as in
+  ``obt_top``, with every other input free (``scan_en`` included) and the
+  reset assumed low at the first clock edge. After that edge, the enable of
+  the clock gate of copy g of port p is high exactly when port p pops a head
+  whose tag names a tile of group g, for every group and both ports. The
+  take bits of group g are set after an edge exactly when that copy loaded
+  at it (an edge in reset loads none). Proved for all time by induction at
+  16 and at 12 tiles, depth 12 steps of a model with both clock edges (6
+  cycles), in 2 to 4 s each.
+
+The induction needs three invariants, asserted in the harness and proved
+with it:
+
+* A valid head or spare entry has the reserved bit of its tag. An entry of a
+  tile has the one-hot tile, slot and group of its tag, and a reserved entry
+  has no group bit. These registers load behind clock gates without reset.
+* The spare entry is valid only with the head.
+* No tile has both take bits set. The dispatcher checks this at the clock
+  edge only, and an induction may start between edges, so the harness
+  checks it in every step.
+
+The dispatcher's own assertions (``no_double_take``, ``no_take_busy``,
+``copy_load``) stay in the proof. Its covers are dropped, and the cover task
+must reach the harness's own four per group: each port's copy loads, and
+stays idle while its port sends. The busy bits are mapped from memories to
+registers, and nothing reads the 576-bit data, so no cutpoint is needed.
+The depth lets the base case reach two heads of different ages on one tile.
+With the arbitration term left out of one enable the proof fails at step 5,
+and at depth 4 it ended undecided.
+
+``make survivor-proof-broken`` applies
+``tests/cases/formal/copy_enable_send.patch``, port 0's enable of release
+1.1 (every copy loads on every send). The proof fails at both sizes with a
+counterexample on the first node sent after reset, and the cover tasks fail
+too, because port 0's copies then never stay idle. No other harness fails.
+
+What the proof takes without proof:
+
+* Sending is read from the dispatcher's ``pop`` outputs. Whether a head
+  should be sent (busy slots, ages, held marks, responders) is left to the
+  benches, and the proof shows only that the copies follow ``pop``.
+* The property is on the gate's enable pin. That a gated copy holds the
+  node's slot and data when its tiles take it, and that each tile reads the
+  copy of its own group in ``obt_top``, is not proved.
+* The reset block between ``rst_n`` and the intakes is replaced by a free
+  reset, and only 12 and 16 tiles are proved.
+* The harness reads registers and gate pins inside the RTL by name. A
+  renamed signal stops the proof with an error, never a pass.
 
 Own checks beyond the sign-off
 ------------------------------
