@@ -9,6 +9,7 @@ include tools/scan.mk
 include tools/flat.mk
 include tools/view_check.mk
 include tools/rc_variants.mk
+include tools/power.mk
 include mk/checks.mk
 include mk/rc.mk
 
