@@ -22,7 +22,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_PNR_THREADS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-place top-cts top-grt top-route top-views top-defs top-probe top-picture top-all top-trunk
+.PHONY: top-synth top-place top-cts top-grt top-route top-views top-defs top-probe top-picture top-all top-trunk \
+	top-m7-tracks
 
 # SYNTHESIS
 top-synth:
@@ -142,6 +143,19 @@ top-trunk:
 		laypnr -threads $(TOP_PNR_THREADS) -exit -no_splash flow/common/mode_timing.tcl > $(TOP_WORK)/trunk/trunk.log 2>&1 \
 		|| { tail -5 $(TOP_WORK)/trunk/trunk.log; exit 1; }
 	cat $(TOP_WORK)/trunk/trunk_paths.txt
+
+# M7 TRACKS OVER THE NEAR TILES
+# The count of flow/top/m7_tracks.tcl on a layout database (by default the clock tree's), one row a stretch
+# of each near tile.
+TOP_TRACKS_ODB ?= $(TOP_RESULTS)/4_cts.odb
+
+top-m7-tracks:
+	@test -f $(TOP_TRACKS_ODB) || { echo "top-m7-tracks: missing $(TOP_TRACKS_ODB)"; exit 1; }
+	mkdir -p $(TOP_WORK)/tracks
+	M7_TRACKS_ODB=$(TOP_TRACKS_ODB) M7_TRACKS_OUT=$(TOP_WORK)/tracks/m7_tracks.tsv \
+		laypnr -exit -no_init -threads 1 $(TOP_ROOT)/flow/top/m7_tracks.tcl > $(TOP_WORK)/tracks/m7_tracks.log 2>&1 \
+		|| { tail -5 $(TOP_WORK)/tracks/m7_tracks.log; exit 1; }
+	column -t $(TOP_WORK)/tracks/m7_tracks.tsv
 
 # The placed picture, and the routed one once the final DEF exists.
 top-picture:
