@@ -301,3 +301,44 @@ D5    minor    A wrapper adds an instance prefix, and     Every name query of th
                the flow's anchored name queries and the   prefix; the inserted scan hold names       fences and the ray-bus fence. Sign-off's
                sign-off's scan hold match nothing.        ``u_top.g_tile*/scan_in*``.                ``equiv`` and ``rtl`` pass with the hold.
 ===== ======== ========================================== ========================================== ==========================================
+
+Review of the power-recovery plan
+---------------------------------
+
+A fifth review read the plan's section on power recovery (release 1.2)
+against the requirements and the released project. It found no functional
+fault in gating each copy by its group. The plan was corrected as below,
+and each finding has its test or run (run 17).
+
+===== ======== ========================================== ========================================== ==========================================
+#     severity failing case                               fix                                        test or run
+===== ======== ========================================== ========================================== ==========================================
+P1    serious  Goals of 240 and 170 mW were tighter than  Goals of 245 mW (``obt_top16``) and        ``make power-breakdown`` on release 1.1's
+               the named causes could reach: gating the   175 mW (``obt_top``), 235 mW as the aim;   and release 1.2's layouts
+               copies removes about three quarters of     the idle copies' clocks a line of their    (``runs/power_breakdown_*``), each within
+               their switching at sixteen tiles and two   own; cause 3 names repeater size and the   0.25 mW of sign-off's figure. Sign-off's
+               thirds at twelve, and the repeaters are    clock tree's buffer count.                 power goal on both tops: 217.1 and
+               already LVT.                                                                          150.4 mW (run 17).
+P2    serious  Per-group source registers for the trunk   Not used. A trunk worth cutting is split   The split by direction was tried on
+               add about 1,158 wires through the spine's  by direction, judged against the spine's   ``obt_top16``: global route 824 edges over
+               fullest stretch and about 16,000 um2.      tracks and die area at global route.       their capacity at the skid band's west
+                                                                                                     end, so it was not taken. The box stays
+                                                                                                     331,399 um2.
+P3    minor    An AND with a registered group bit would   Each copy's enable is built from its own   ``top-probe`` and ``top-trunk``: copy
+               land at the end of the copy enable, the    four tiles' head and busy bits, with the   enables +4.0 ps placed and +108.6 ps
+               trunk's tightest path (-74.3 ps placed,    group registered with the head.            routed at SS (release 1.1: -74.3 and
+               +42.2 ps routed).                                                                     +42.2 ps).
+P4    minor    A copy that loads on every node changes    RTL assertion and covers that copy g of a  ``copy_load0/1`` in ``obt_dispatch``,
+               no output, so the locked bench cannot see  port loads exactly when that port's node   active in every bench run; it failed the
+               it.                                        goes to group g, held by a property        bench on the old enable. ``make
+                                                          proof.                                     survivor-proof``: ``obt_copy_enable12``
+                                                                                                     and ``16`` prove it by induction, and fail
+                                                                                                     on ``copy_enable_send.patch``.
+P5    minor    Percentage cuts of M7 over the tiles let   The capacity over each near tile is        ``make top-m7-tracks``: the count per
+               global routing put 11 wires in a 9-track   checked against a count of the tracks      stretch of each near tile. Detailed routes
+               gcell.                                     that a far wire can take; wires that do    with the capacity from the count, with the
+                                                          not fit are led elsewhere.                 results led round, and with the cuts, each
+                                                                                                     with its violations per iteration (run
+                                                                                                     17). Open: the router's own iterations
+                                                                                                     still stall on ``obt_top16``.
+===== ======== ========================================== ========================================== ==========================================

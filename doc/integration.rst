@@ -168,6 +168,25 @@ the notch they run the full height, east of it up to y = 280.61 um. A few
 shorter straps of each net lie over the channels between tiles. The supply
 is 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
 
+Each block's power is that of the bench's ``workload`` run at TT and
+0.7 V, with the final extraction (sign-off's ``power`` check, run 17). The
+current is the mean over that run, the power divided by the supply:
+
+===============  ============================  ===========  ============
+block            workload                      power        current
+===============  ============================  ===========  ============
+``obt_tile``     one tile of the block's run   10.1 mW      14.5 mA
+``obt_top``      1.5 node tests a cycle        150.4 mW     215 mA
+``obt_top16``    2 node tests a cycle          217.1 mW     310 mA
+===============  ============================  ===========  ============
+
+Of ``obt_top``'s figure 28.7 mW is in the top and 121.7 mW in its twelve
+tiles, and of ``obt_top16``'s 54.9 mW and 162.2 mW. Release 1.1 drew 192.1
+and 288.4 mW (11.4 mW a tile), because every dispatch copy loaded on each
+node of its port.
+The figures leave out glitches, since the activity comes from a run without
+cell delays, and count each tile at its own sign-off power.
+
 The block's IR analysis feeds each net from bumps at a 40 um pitch on its
 M9 straps, ``VDD`` at (30 + 40i, 30 + 40j) um and ``VSS`` at
 (10 + 40i, 10 + 40j) um, each bump a 4 um square pad as wide as its strap,
@@ -317,8 +336,9 @@ Its sign-off (run 15) reads the clock's mean arrival, from which the port
 budgets count, at 516.6 ps (SS), 389.1 ps (TT) and 316.6 ps (FF), with the
 port registers within 26.4 ps of it and a worst clock slew at a register of
 33.8 ps. The tiles' clock pins are driven about 180 ps before the top's
-registers, as in ``obt_top``. The block draws 288.4 mW in the workload run,
-182.0 mW of it in the tiles, and its shares of the rail budget are met:
+registers, as in ``obt_top``. The block draws 217.1 mW in the workload run
+(run 17), 162.2 mW of it in the tiles. Its shares of the rail budget were
+met at release 1.1's 288.4 mW (run 15):
 
 ======================================  =========  ==========================
 drop                                    limit      measured

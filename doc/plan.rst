@@ -631,11 +631,103 @@ Power
 
 Grid, bump pitch and IR shares are those of ``obt_top``: 2% for the top
 and 1% for a tile, 3% summed at every tile. The plan counted about
-16 x 11.4 mW in the tiles and 50 mW at the top, about 235 mW. Sign-off's
-workload run reads 288 mW, 182 mW of it in the tiles, because the top's
-four bus copies, 9,264 column repeaters and longer spine draw about twice
-the top's share of ``obt_top``. The grid still meets both shares: 1.54% at
-the top and at most 1.33% summed at a tile (run 15).
+16 x 11.4 mW in the tiles and 50 mW at the top, about 235 mW. Release 1.1
+read 288 mW, because every dispatch copy loaded on each of its port's
+nodes. Release 1.2 loads only the destination copy (next section) and
+reads 217 mW. The grid meets both shares at release 1.1's higher power:
+1.54% at the top and at most 1.33% summed at a tile (run 15).
+
+Power recovery (release 1.2)
+----------------------------
+
+Both tops have power goals on the workload run that sign-off simulates:
+245 mW for ``obt_top16`` and 175 mW for ``obt_top``, with about 235 mW as
+the aim for ``obt_top16``. Function, latency, throughput and every other
+target are those of release 1.1, and the tile is unchanged.
+
+Breakdown
+~~~~~~~~~
+
+``make power-breakdown`` runs the bench's workload test on a top's final
+netlist, with the tile RTL in each tile instance, and computes each cell's
+power at TT from the dump and the final extraction. Each cell goes to one
+line, and the tiles count at the tile's own sign-off power. Over the run
+from reset release, the window that sign-off counts, the totals agree with
+sign-off's figure within 0.25 mW. Sign-off reads 217.1 mW for
+``obt_top16`` and 150.4 mW for ``obt_top`` (run 17):
+
+====================================  =======================  =======================
+line (mW)                             ``obt_top16``            ``obt_top``
+                                      release 1.1 → 1.2        release 1.1 → 1.2
+====================================  =======================  =======================
+clock tree                            2.0 → 2.1                1.1 → 1.2
+dispatch copies, spans, repeaters     67.6 → 17.6              39.4 → 13.7
+copies' gated clocks                  2.2 → 0.6                1.2 → 0.4
+skid registers and trunk              24.4 → 25.1              9.2 → 8.8
+node-port wires                       4.5 → 4.4                1.1 → 1.0
+merge trees                           4.1 → 3.6                2.5 → 2.4
+ray port and configuration            1.1 → 1.1                0.7 → 0.6
+rest                                  0.7 → 0.7                0.5 → 0.5
+top                                   106.6 → 55.0             55.7 → 28.7
+tiles                                 182.0 → 162.2            136.5 → 121.7
+total                                 288.6 → 217.3            192.2 → 150.4
+====================================  =======================  =======================
+
+Switching is two thirds of each top's power, internal power the rest but
+0.17 mW (``obt_top16``) and 0.07 mW (``obt_top``) of leakage.
+
+Causes and savings
+~~~~~~~~~~~~~~~~~~
+
+* Copy enables. Each copy's clock gate opens only for a node that its port
+  sends into the copy's group, so a copy that does not load keeps its old
+  value, which its tiles do not take. The enable is built from the group's
+  own four tiles' head and busy bits, with the group decoded at intake and
+  registered with the head, so the enable path is shorter than before
+  (+108.6 ps routed at SS, against +42.2 ps). It saves 51.6 mW in
+  ``obt_top16``'s top and 27.0 mW in ``obt_top``'s, the copies' own
+  switching and that of the repeaters and repair buffers after them. The
+  tile's own power falls from 11.38 to 10.14 mW as well, because a tile's
+  node inputs now change only when its group's copy loads, which saves
+  19.8 mW more in ``obt_top16`` and 14.8 mW in ``obt_top``.
+* Trunk. The head registers still drive all copies, 25.1 mW in
+  ``obt_top16``. A second source for the copies west of the skid band was
+  tried and overflowed the global route at the band's west end (run 17),
+  so the trunk is unchanged. Both goals hold without it.
+* Column repeaters and clock tree. After the first change the 9,264 column
+  repeaters draw 8.3 mW and the clock tree about 3.7 mW. A smaller repeater
+  would save about 1 mW against each span's slew limit, and neither was
+  changed.
+* Tile. At 10.1 mW each the tiles are 75% of ``obt_top16``, but no line of
+  the top's breakdown points at them, and release 1.0's tile is kept.
+
+Routing over the near tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a tile the top has M7 alone for signals, and each far tile's wires
+cross its near tile there. ``make top-m7-tracks`` counts, from the layout,
+the tracks over each stretch of a near tile that a far wire can take along
+the whole tile, against the far tile's nets that must cross:
+
+====================  ==========  ==================  ========================
+stretch               nominal     lost                usable / far nets
+====================  ==========  ==================  ========================
+ray pins              126         5 to 17             109 to 121 / 110
+node bus pins         1,285       30 to 68            1,217 to 1,255 / 1,160
+result pins           82 to 83    50 to 75            8 to 33 / 75
+strip beyond          131         0 or 1              131 / 0
+====================  ==========  ==================  ========================
+
+The losses are the gap straps (one track each where a column sits on the
+M7 grid, two where it does not, because the 114 um column pitch is not a
+whole number of 64 nm tracks) and the near tile's own pins of other nets.
+Bus and ray nets reach both tiles of a column, so they run on from one pin
+to the other and lose nothing. The far tile's results do not fit over the
+near tile's result pins, so the global route's capacity there is cut by
+90% and they are led over the strip. The router's own iterations on
+``obt_top16`` still stall with the count showing room (run 17), and its
+detailed route ends after the first iteration, with the closing pass and
+the routed-layout ECO taking the rest to zero.
 
 Differences from the requirements
 ---------------------------------

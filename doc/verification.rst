@@ -26,6 +26,12 @@ four-state simulation          no valid or ready output unknown after reset,
                                from X and from a random start
 =============================  ===============================================
 
+The bench is locked as released: ``tb/`` and its data files in
+``tests/cases/`` (known answers, model, edge and tile vectors) are those of
+the specification, and ``signoff lock`` checks them, so release 1.2 was
+verified on release 1.1's bench unchanged. The power figure comes from its
+``workload`` run.
+
 The top-level bench is the sign-off bench of both tops, with ``TILES`` = 12
 around ``obt_top`` and 16 around ``obt_top16``. Cases that name a missing
 tile apply only below sixteen tiles; at sixteen the config run's reserved
@@ -220,7 +226,13 @@ Dispatch copy enables
 copy of a port's node bus (one per group of four tiles) loads only for a node
 sent into its own group. A copy that loads too often changes no port of the
 block, so only the dispatcher's ``copy_load`` assertion and this proof can
-see it.
+see it. The assertion (``g_copy_check[g].copy_load0`` and ``copy_load1``,
+with covers of a loading and an idle copy) is compiled into every bench run,
+since the simulator keeps concurrent assertions by default. With release
+1.1's enable on a copy of the RTL, the ``workload`` and ``latency`` runs
+failed on it at once. A mutant that changes only which copies load survives
+any bench on the netlist, where the assertion is absent, and is argued by
+this proof.
 
 * ``obt_copy_enable``: the two node intakes and the dispatcher, wired as in
   ``obt_top``, with every other input free (``scan_en`` included) and the

@@ -42,6 +42,16 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
       (top16's figures)
 16    three levels, clean clone, with   GDS, sign-off,   +17.6     0         +10.2  0           0      247,652 die
       release runs (top16's figures)    release
+17    top16, copy enables by group      global route     n/a       n/a       n/a    0           n/a    n/a
+      (probe, placed: enables +4.0 ps)
+17    top16, trunk split by direction   global route     n/a       n/a       n/a    1,304       n/a    n/a
+17    top16, no M7 cut, route run on    detailed route   n/a       n/a       n/a    0           8,320  n/a
+17    top16, results led round the      detailed route   n/a       n/a       n/a    0           13756  n/a
+      near tiles
+17    top16, release cuts, route run    detailed route   n/a       n/a       n/a    0           7,610  n/a
+      on (stopped in iteration 12)
+17    three levels, clean clone, copy   GDS, sign-off    +22.1     0         +9.2   0           0      247,652 die
+      enables (top16's figures)
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
@@ -59,4 +69,8 @@ which rebuilt release 1.0's layouts and run 14's to the byte
 draws on each top's release layout, ``obt_top16``'s run after the tag. Run
 16 is the same ``make signoff`` with its release runs on a clean clone of
 ``0e184eb``; it rebuilt every layout to the byte and gave the same figures
-(``runs/16_release_runs.rst``).
+(``runs/16_release_runs.rst``). Run 17 is release 1.2's power recovery:
+the copy enables, the trunk split that was not taken, the routes of
+``obt_top16`` over its near tiles, and ``make signoff`` on a clean clone of
+``7e69018`` (``runs/17_power_recovery.rst``). Its routes' DRC column is the
+router's count when it was stopped.
