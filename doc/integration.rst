@@ -195,14 +195,14 @@ M9 straps, ``VDD`` at (30 + 40i, 30 + 40j) um and ``VSS`` at
 The 3% rail limit covers the drop from the bumps to the cells. The block
 shares it out as 1% inside a tile and 2% in the top's grid (``ir-check`` and
 the top's sign-off limits), so it takes the whole limit and leaves no share
-to the chip's side of the bumps. The block meets its shares (run 12):
+to the chip's side of the bumps. The block meets its shares (run 17):
 
 ======================================  =========  ==========================
 drop                                    limit      measured
 ======================================  =========  ==========================
-top, bumps at 40 um                     2%         1.24% VDD, 1.43% VSS
+top, bumps at 40 um                     2%         0.83% VDD, 1.38% VSS
 tile, fed at the top's via stacks       1%         0.47%
-tile and top together                   3%         0.99 to 1.33% (all tiles)
+tile and top together                   3%         0.93 to 1.23% (all tiles)
 ======================================  =========  ==========================
 
 Reset and first access
@@ -337,32 +337,32 @@ budgets count, at 516.6 ps (SS), 389.1 ps (TT) and 316.6 ps (FF), with the
 port registers within 26.4 ps of it and a worst clock slew at a register of
 33.8 ps. The tiles' clock pins are driven about 180 ps before the top's
 registers, as in ``obt_top``. The block draws 217.1 mW in the workload run
-(run 17), 162.2 mW of it in the tiles. Its shares of the rail budget were
-met at release 1.1's 288.4 mW (run 15):
+(run 17), 162.2 mW of it in the tiles, and its shares of the rail budget
+are met:
 
 ======================================  =========  ==========================
 drop                                    limit      measured
 ======================================  =========  ==========================
-top, bumps at 40 um                     2%         1.54% VDD, 1.41% VSS
+top, bumps at 40 um                     2%         1.54% VDD, 0.86% VSS
 tile, fed at the top's via stacks       1%         0.47%
-tile and top together                   3%         0.91 to 1.33% (all tiles)
+tile and top together                   3%         0.88 to 1.23% (all tiles)
 ======================================  =========  ==========================
 
 Known limits and open items
 ---------------------------
 
-``obt_tile`` and ``obt_top`` pass sign-off and their release runs (run 13),
-all three levels pass sign-off from a clean clone of release 1.1's commit,
-and ``obt_top16`` passes its release run (run 15). What stays open or
-limited:
+All three levels of release 1.2 pass sign-off from a clean clone of its
+commit (run 17). Release 1.1's levels passed their release runs (runs 13,
+15 and 16). What stays open or limited:
 
-* DRC of ``obt_top`` ran on three draws of 432 of its 2,160 windows, and
-  of ``obt_top16`` on three draws of 680 of its 3,400 (the sign-off's own
-  and seeds 2 and 3 on each); none found a marker. The draws may overlap,
-  and neither whole die was checked.
+* DRC of release 1.2's tops ran on the sign-off's own draw, 432 of
+  ``obt_top``'s 2,160 windows and 680 of ``obt_top16``'s 3,400, and found no
+  marker. Release 1.1's layouts had two further draws each. Neither whole
+  die was checked.
 * The TT views were not compared with flat timing.
-* ``obt_top16``'s detailed route is ended after its first iteration (run 14),
-  and why the router's later iterations stall on it was not found.
+* ``obt_top16``'s detailed route is ended after its first iteration. Left to
+  run on, the router's own iterations stall at about 7,600 violations on M7
+  over the near tiles, although the track count shows room (run 17).
 * The tile's views, against which the top is laid out, are written from
   the layout tool's own parasitics, which read about 11% more wire
   capacitance than the final extraction; they err on the slow side. The
