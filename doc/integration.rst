@@ -351,9 +351,8 @@ tile and top together                   3%         0.88 to 1.23% (all tiles)
 Known limits and open items
 ---------------------------
 
-All three levels of release 1.2 pass sign-off from a clean clone of its
-commit (run 17). Release 1.1's levels passed their release runs (runs 13,
-15 and 16). What stays open or limited:
+All three levels of release 1.2 pass sign-off and their release runs from a
+clean clone of its commit (run 17). What stays open or limited:
 
 * DRC of release 1.2's tops ran on the sign-off's own draw, 432 of
   ``obt_top``'s 2,160 windows and 680 of ``obt_top16``'s 3,400, and found no

@@ -216,8 +216,11 @@ Sign-off from a clean clone
 ---------------------------
 
 ``make signoff RECORD=1 RELEASE=1`` ran on a clean clone of ``7e69018``
-from 16:43 UTC on 2026-12-26, with no step by hand
-(``runs/signoff_all_summary_run17.txt``). The tile rebuilt byte-identical
+from 16:43 to 20:29 UTC on 2026-12-26 (226 minutes), end to end with no
+step by hand, and every one of its 20 steps passed
+(``runs/signoff_all_summary_run17.txt``). The release runs went in the
+script's order, ``obt_top16``'s after the other two, which the machine's
+47 GB held; this order had not run end to end before. The tile rebuilt byte-identical
 to release 1.0's, and both tops to the layouts above:
 
 ==============================  ====================  ========================
@@ -253,6 +256,20 @@ static IR drop, top                n/a               1.38%             1.54%
 router violations                  0                 0                 0
 synthesized cells                  30,367            19,982            23,755
 =================================  ================  ================  ================
+
+Every own check of both tops passed in the same run (mutants, floorplan,
+scan, flat timing, flow against sign-off, abstract and views, IR of tile
+and top, SLVT share, hand-off). Then came the release runs, the tile's and
+``obt_top``'s side by side and ``obt_top16``'s after them, each with its
+record of 17 figures against ``runs/signoff.csv``:
+
+=============  ==============================  ==========  ==========================
+level          release run                     time        excerpt
+=============  ==============================  ==========  ==========================
+``obt_tile``   SIGNOFF PASS, 27 checks         1,358 s     ``signoff_release_obt_tile.txt``
+``obt_top``    SIGNOFF PASS, 30 checks         2,807 s     ``signoff_release_obt_top.txt``
+``obt_top16``  SIGNOFF PASS, 30 checks         2,966 s     ``signoff_release_obt_top16.txt``
+=============  ==============================  ==========  ==========================
 
 ``obt_top``'s setup slack at SS fell from +21.2 to +2.8 ps. Its worst path
 runs from the ``ray_tag`` port to the ray port's west clock gate, outside

@@ -50,8 +50,8 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
       near tiles
 17    top16, release cuts, route run    detailed route   n/a       n/a       n/a    0           7,610  n/a
       on (stopped in iteration 12)
-17    three levels, clean clone, copy   GDS, sign-off    +22.1     0         +9.2   0           0      247,652 die
-      enables (top16's figures)
+17    three levels, clean clone, copy   GDS, sign-off,   +22.1     0         +9.2   0           0      247,652 die
+      enables (top16's figures)         release
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
