@@ -319,8 +319,13 @@ kept mutants             the patches of earlier survivors against the runs      
 (``mutants-check``)      they name                                              output
 survivor proofs          the reciprocal's inexact flag is 1 at every finish     a zero start remainder, a
 (``survivor-proof``)     in function mode, and the tile's dividers get the      start 3 cycles after the
-                         schedule that this needs                               last, a direction reload
+                         schedule that this needs, and each dispatch copy       last, a direction reload,
+                         loads exactly for its port's node into its group       the old copy enable
                                                                                 (``formal/``), no prover
+power breakdown          every top cell in one line of the breakdown, the       an unparsed line, an
+(``power-breakdown``)    dump annotating 95% of the pins, and the lines         unassigned flop, no dump,
+                         adding up to the total                                 no report, low annotation
+                                                                                (``power/``)
 four-state runs          no valid or ready output unknown after reset           (in the bench)
 scan output in function  ``scan_out`` holds its value with ``scan_en`` low, on  ``scan_out[24]`` driven by
 mode (``tiles16``)       the RTL in the twelve 16-tile runs (``+scan_hold``)    a node-bus flop

@@ -23,7 +23,8 @@ run_lane() {
 
 # LANES
 simulation_top=(function-top tiles16 fourstate)
-simulation_tile=(model-check function-tile unit rc-compare-broken signoff-steps-test survivor-proof survivor-proof-broken)
+simulation_tile=(model-check function-tile unit rc-compare-broken signoff-steps-test survivor-proof survivor-proof-broken
+    power-breakdown-broken)
 layout=(tile-equivalence floorplan-check early-tile top-floorplan-check early-top top16-floorplan-check size)
 
 run_lane 5 "${simulation_top[@]}" &
