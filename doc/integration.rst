@@ -224,9 +224,9 @@ Configuration packets
 ---------------------
 
 A packet is a transfer on the ray port with ``ray_config`` high. Its tag is
-ignored. Both node ready outputs drop in the next cycle and stay low until
-every older node has left the block, and for exactly one cycle when the
-block is idle.
+ignored. Both node ready outputs and ``ray_ready`` drop in the next cycle
+and rise again once the packet is applied (interface note, Configuration
+packet), two cycles later on an idle block.
 
 =========  ==============================================  ============
 bits       field                                           reset value

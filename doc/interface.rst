@@ -4,12 +4,15 @@ Parinacota-OBT interface
 The block has two node request ports, one ray-load port that also carries
 configuration packets, and two result ports. Every port is a valid/ready
 handshake on the rising edge of ``clk``: a transfer happens in a cycle where
-valid and ready are both high. Every ready output comes straight from a flop,
-and no input reaches any ready output combinationally. This note gives what
-is seen at the ports and at the registers a user can set, including the
-outcome wherever two requests meet on one ray, tile or resource. The
-arithmetic of a node test is defined in the specification
-(*Parinacota-OBT specification*, sections Data formats and Arithmetic).
+valid and ready are both high. Valid, once high, stays high with its fields
+unchanged until the transfer, on inputs and outputs alike, and a reset ends
+it. ``res0_ready`` and ``res1_ready`` must not wait for any ready output of
+the block. Every ready output comes straight from a flop, and no input reaches
+any ready output combinationally. This note gives what is seen at the ports
+and at the registers a user can set, including the outcome wherever two
+requests meet on one ray, tile or resource. The arithmetic of a node test is
+defined in the specification (*Parinacota-OBT specification*, sections Data
+formats and Arithmetic).
 
 Ports
 -----
@@ -64,9 +67,11 @@ Ray load
 
 A ray load (``ray_config`` low) writes the 256-bit ray into the slot that
 ``ray_tag`` names. The ray format is in the specification (Data formats). A
-load with a reserved tag is accepted and dropped. A ray slot that has never
-been loaded since reset holds an unknown ray, so a node for it returns an
-unspecified but well-formed result (no X reaches a port).
+load with a reserved tag is accepted and dropped, and ``ray_ready`` stays
+high. A ray slot that has never been loaded since reset holds an unknown ray,
+so a node for it returns the result of an unknown ray. In four-state
+simulation its hit, order and distance are unknown, never its valid or
+ready.
 
 Configuration packet
 --------------------
@@ -113,7 +118,8 @@ result port held off (ready low)                nothing is lost; the block stops
 
 A configuration packet accepted at edge A lowers both node ready outputs from
 the cycle after A, and a node accepted at edge A counts first. The packet is
-applied once every older node has left the tiles and the responders. The
+applied once every older node has been tested and the responders are empty.
+Results of older nodes may still wait in the tiles and the result merge. The
 node readies and ``ray_ready`` are sampled high again from the edge after the
 one that applies it.
 
@@ -125,10 +131,10 @@ configuration. ``ray_ready`` is low at the same two edges.
 A ray load waits until every older node of its slot has been tested, then
 takes four cycles on the internal ray bus. Younger nodes of that slot wait
 for it. The ray port accepts the next transfer only after the tile has
-written the last beat and reported it. For a load accepted at edge A on an
-idle port, the last beat is written at edge A+5 at the earliest, so
-``ray_ready`` is never sampled high before edge A+7. The design raises it at
-edge A+8.
+written the last beat and reported it. For a load accepted at edge A with no
+older node of its slot waiting or under test, the last beat is written at
+edge A+5, so ``ray_ready`` is never sampled high before edge A+7. It is
+sampled high again at edge A+8.
 
 Throughput and latency
 ----------------------
@@ -141,11 +147,13 @@ tests per cycle. That rate is sustained when
   step), and
 * the two node ports name different tiles in each cycle.
 
-A same-tile pair in one cycle costs the younger node one cycle. The latency
-from node acceptance to the first cycle of its result, without contention, is
-33 cycles (the specification's limit is 38). A ray's loop of latency plus
-traversal step (45 cycles) must stay within a tile's work for six rays
-(48 cycles), so the latency must not grow beyond 36 cycles.
+A same-tile pair for two slots in one cycle costs the younger node one cycle
+at dispatch, and its result follows the older's by 8 cycles. The latency from
+node acceptance to the first cycle of its result, without contention, is 33
+cycles, or 4 for a node with a reserved tag (the specification's limit is 38).
+Results that meet at a result port leave it one per cycle. A ray's loop of
+latency plus traversal step (45 cycles) must stay within a tile's work for six
+rays (48 cycles), so the latency must not grow beyond 36 cycles.
 
 Reset
 -----
