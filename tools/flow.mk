@@ -30,7 +30,7 @@ TILE_FINAL := $(TILE_BUILD)/final
 TILE_VIEWS := $(TILE_BUILD)/views
 
 .PHONY: tile-synth tile-place tile-route tile-final tile-views tile-final-checks tile-image tile-routed-image tile-checks tile-equivalence \
-    tile-equivalence-placed tile-rtl-list FORCE
+    tile-equivalence-placed tile-equivalence-placed-swapped tile-equivalence-placed-broken tile-rtl-list FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -205,6 +205,18 @@ tile-equivalence-placed: $(TILE_BUILD)/obt_tile.place.def
 	LAYOUT_ODB=$(TILE_RESULTS)/3_place.odb LAYOUT_NETLIST=$(TILE_EQ)/obt_tile.place.v \
 	    $(LAYPNR) -exit -no_init -threads 1 $(PROJECT_ROOT)/tools/lec_netlist.tcl > $(TILE_EQ)/netlist.log 2>&1
 	$(call equivalence_job,$(TILE_EQ)/place,$(TILE_EQ)/obt_tile.place.v,--remove-port scan_out,$(TILE_SYNTH)/stages,$(EQ_RESET_LINES))
+
+# Two flops of the placed netlist with their D inputs swapped, as a placement step that rewired them would leave
+# them, must be found unequal.
+EQ_SWAPPED := $(TILE_EQ)/place_swapped
+tile-equivalence-placed-swapped:
+	python3 $(PROJECT_ROOT)/scripts/swap_flop_inputs.py --netlist $(TILE_EQ)/obt_tile.place.v \
+	    --out $(TILE_EQ)/obt_tile.place_swapped.v --first 'child_box_q[0]$$_DFF_P_' --second 'child_box_q[11]$$_DFF_P_'
+	$(call equivalence_job,$(EQ_SWAPPED),$(TILE_EQ)/obt_tile.place_swapped.v,--remove-port scan_out,$(TILE_SYNTH)/stages,$(EQ_RESET_LINES))
+
+tile-equivalence-placed-broken: tile-equivalence-placed
+	! $(MAKE) --no-print-directory tile-equivalence-placed-swapped
+	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_SWAPPED)/eqcheck.log
 
 tile-rtl-list:
 	@echo $(TILE_RTL)
