@@ -13,7 +13,7 @@ include tools/power.mk
 include mk/checks.mk
 include mk/rc.mk
 
-.PHONY: ci model-check unit bench tiles16 fourstate mutants-check function-tile function-top early-tile early-top \
+.PHONY: ci model-check unit bench tiles16 fourstate mutants-check function-tile function-top function-top16 early-tile early-top early-top16 \
 	floorplan-check size top-inputs pictures top-floorplan-check top16-floorplan-check top-final-checks handoff signoff \
 	signoff-steps-test survivor-proof survivor-proof-broken
 
@@ -79,13 +79,16 @@ survivor-proof-broken:
 	grep -q '^FAIL obt_tile_divider_schedule cover (3 of 4 covers reached' build/formal/cover_count.txt
 
 # SIGN-OFF GROUPS RUN AT EVERY LANDING
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function-tile:
 	signoff run signoff/obt_tile.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/tile_function
 
 function-top:
 	signoff run signoff/obt_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/top_function
+
+function-top16:
+	signoff run signoff/obt_top16.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/top16_function
 
 # The top is synthesized against the routed tile's timing views.
 top-inputs:
@@ -103,6 +106,10 @@ early-tile: tile-place
 # Run after top-floorplan-check, which places the top with its scan chains stitched.
 early-top:
 	signoff run signoff/obt_top.toml -j $(THREADS) --early build/flow_top/def/3_place.def --out build/ci/top_early
+
+# Run after top16-floorplan-check.
+early-top16:
+	signoff run signoff/obt_top16.toml -j $(THREADS) --early build/flow_top16/def/3_place.def --out build/ci/top16_early
 
 floorplan-check: tile-checks
 
@@ -142,7 +149,7 @@ top16-floorplan-check: top-inputs
 # file read over them.
 CHECK_FLOORPLAN_TOP := --config flow/top/config.mk --max-area 214000
 CHECK_FLOORPLAN_TOP16 := --config flow/top/config.mk --config flow/top16/config.mk --tiles 16 --notch-share 0.22 0.28 \
-	--max-area 335000 --west-in-spine
+	--max-area 332000 --west-in-spine
 CHECK_FLOORPLAN_TARGETS ?= $(if $(filter obt_top16,$(TOP_DESIGN)),$(CHECK_FLOORPLAN_TOP16),$(CHECK_FLOORPLAN_TOP))
 CHECK_FLOORPLAN_DEF ?= build/flow_$(TOP_LEVEL)/final/$(TOP_DESIGN).def
 
@@ -164,7 +171,7 @@ top-final-checks-broken:
 	! python3 scripts/check_top_floorplan.py --def tests/cases/floorplan/obt_top16_bad.def \
 		--lef tests/cases/lef/obt_tile_size.lef $(CHECK_FLOORPLAN_TOP16) > $(CHECK_FLOORPLAN_BAD)
 	grep '^FAIL notch share: 16.4% .*(range 22% to 28%)' $(CHECK_FLOORPLAN_BAD)
-	grep '^FAIL bounding box: 338,891 um2 (maximum 335,000)' $(CHECK_FLOORPLAN_BAD)
+	grep '^FAIL bounding box: 338,891 um2 (maximum 332,000)' $(CHECK_FLOORPLAN_BAD)
 	grep '^FAIL channels: widest channel between tiles 12.00 um' $(CHECK_FLOORPLAN_BAD)
 	grep "^FAIL pin sides: .*'ray_data\[0\]', '(0.1, 339.6) outside the spine" $(CHECK_FLOORPLAN_BAD)
 	test "$$(grep -c '^FAIL' $(CHECK_FLOORPLAN_BAD))" = 4

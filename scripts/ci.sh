@@ -22,20 +22,23 @@ run_lane() {
 }
 
 # LANES
-simulation_top=(function-top tiles16 fourstate)
-simulation_tile=(model-check function-tile unit rc-compare-broken signoff-steps-test survivor-proof survivor-proof-broken
-    power-breakdown-broken)
-layout=(tile-equivalence floorplan-check early-tile top-floorplan-check early-top top16-floorplan-check size)
+simulation_top16=(function-top16)
+simulation_top=(function-top)
+simulation_tile=(model-check function-tile unit tiles16 fourstate rc-compare-broken signoff-steps-test survivor-proof
+    survivor-proof-broken power-breakdown-broken)
+layout=(tile-equivalence floorplan-check early-tile tile-equivalence-placed top-floorplan-check early-top
+    top16-floorplan-check early-top16 size)
 
-run_lane 5 "${simulation_top[@]}" &
-run_lane 4 "${simulation_tile[@]}" &
+run_lane 4 "${simulation_top16[@]}" &
+run_lane 4 "${simulation_top[@]}" &
+run_lane 3 "${simulation_tile[@]}" &
 run_lane 4 "${layout[@]}" &
 wait
 
 # SUMMARY
 passed=0
 failed=0
-for step in "${simulation_tile[@]}" "${simulation_top[@]}" "${layout[@]}"; do
+for step in "${simulation_tile[@]}" "${simulation_top[@]}" "${simulation_top16[@]}" "${layout[@]}"; do
     verdict=$(cat "$logs/$step.verdict" 2>/dev/null || echo FAIL)
     if [ "$verdict" = PASS ]; then
         passed=$((passed + 1))
