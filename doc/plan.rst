@@ -590,8 +590,7 @@ column, and the probe's global route overflowed there by about 14,800
 horizontal tracks; at the north edge by 123. The spine's height follows
 from the same route: at 88 um it still overflowed by about 3,500
 horizontal tracks between the second and fourth columns, at 104 um by 123.
-The box is then 331,399 um2, under the 335,000 um2 that the outline may take
-without a run of its own.
+The box is then 331,399 um2, under the block's goal of 332,000 um2.
 
 Trunk and merge
 ~~~~~~~~~~~~~~~

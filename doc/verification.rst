@@ -302,7 +302,7 @@ stitch table             every scan flop of a top's netlist listed once, and    
                                                                                 (``scan_table/``)
 top floorplan            notch share and corner, box, channels, pin edges and   a narrow notch, wide
 (``top-final-checks``,   bit order of each top's routed DEF (obt_top16: notch   channels, a large box, a
-``top-final-checks16``)  22 to 28%, box at most 335,000 um2)                    ray pin off the spine
+``top-final-checks16``)  22 to 28%, box at most 332,000 um2)                    ray pin off the spine
                                                                                 (``floorplan/``)
 flat timing              each top with each tile's netlist and SPEF, func and   23 cases (``flat_*``)
 (``flat-timing``,        shift at SS and FF, against the top's own sign-off
@@ -344,12 +344,14 @@ views against flat       each top's Liberty against flat timing for a sample    
 (``view-check``,         of port arcs at SS and FF, in func and in shift (a     func view read as shift
 ``view-check-shift``,    record, no limit)
 and ``*16``)
+placed tile              the placed tile netlist, scan chains included,         two flops' D inputs
+equivalence              against the RTL with ``scan_en`` low, from a held      swapped (made from the
+                         reset (``tile-equivalence-placed``)                    good netlist)
 =======================  =====================================================  =========================
 
 The constraints set no clock-path slew limit (``set_max_transition
 -clock_path``), so no own clock-slew script runs. The sign-off's clocks check
-holds the clock-pin slew of both levels. Coverage runs in both sign-off
-configurations and passed at both levels (90% of lines and branches).
+holds the clock-pin slew of both levels.
 
 The figures of these checks are in the run records and the README. They were
 run on the layouts of the commit named in the README, not yet on every
@@ -357,9 +359,47 @@ landing. In run 13's ``make signoff`` (``RELEASE=1``) on a clean clone of
 ``ae2b7a3``, release 1.0, every one of them passed, and both levels' release
 runs passed with nothing pending. In run 15's ``make signoff`` on a clean
 clone of ``af0dde9`` every one of them passed for both tops, and again in
-run 16's on a clean clone of ``0e184eb``. ``signoff-steps-test``,
-``rc-compare-broken`` and both survivor-proof targets also run in CI; the
-survivor proofs were added after run 15. The turnaround check and the config case were not run at gate level.
+run 16's on a clean clone of ``0e184eb``. The turnaround check and the
+config case were not run at gate level. The checks that CI runs are listed
+below.
+
+Continuous integration
+----------------------
+
+``make ci`` (``scripts/ci.sh``) is the test command of every landing. It
+runs one make target a step, in four lanes side by side with 15 threads in
+all, prints a line a step and fails when any step fails. The function group
+of each sign-off configuration is ``lock``, ``design``, ``bench``,
+``mutants`` and ``coverage`` (``FUNCTION_CHECKS``), and each placed level
+gets an early run (``signoff run --early``) on the DEF that CI placed.
+
+=============  =======  ==========================================================
+lane           threads  steps
+=============  =======  ==========================================================
+top16          4        ``function-top16``: the function group of ``obt_top16``
+top            4        ``function-top``: the function group of ``obt_top``
+tile           3        ``model-check``, ``function-tile`` (the function group of
+                        ``obt_tile``), ``unit``, ``tiles16`` (the twelve bench
+                        runs at sixteen tiles), ``fourstate``,
+                        ``rc-compare-broken``, ``signoff-steps-test``,
+                        ``survivor-proof``, ``survivor-proof-broken``,
+                        ``power-breakdown-broken``
+layout         4        ``tile-equivalence`` (synthesized tile),
+                        ``floorplan-check`` and ``early-tile`` on the placed
+                        tile, ``tile-equivalence-placed``,
+                        ``top-floorplan-check`` and ``early-top`` on the placed
+                        ``obt_top``, ``top16-floorplan-check`` and
+                        ``early-top16`` on the placed ``obt_top16``, ``size``
+=============  =======  ==========================================================
+
+Coverage is held to 90% of lines and branches at each level. The floorplan
+checks hold each placed top to its notch, box (214,000 um2 for ``obt_top``,
+332,000 um2 for ``obt_top16``), channels, pin edges and bit order, and the
+placed tile to its floorplan and scan targets. ``tile-equivalence-placed``
+proves the last netlist of the tile's flow through global placement, after
+the scan swap, the stitch, the scan-enable tree and repair, equal to the RTL.
+Its bad case (``tile-equivalence-placed-broken``) takes about 20 minutes and
+runs on demand, outside CI.
 
 Known weaknesses
 ----------------

@@ -52,6 +52,8 @@ run   design and change                 stage reached    WNS ps    TNS ns    hol
       on (stopped in iteration 12)
 17    three levels, clean clone, copy   GDS, sign-off,   +22.1     0         +9.2   0           0      247,652 die
       enables (top16's figures)         release
+18    CI with coverage, top16 checks,   placement (CI)   n/a       n/a       n/a    n/a         n/a    331,399 box
+      placed tile equivalence
 ====  ================================  ===============  ========  ========  =====  ==========  =====  ===========
 
 The top's slack in its global-route column is after placement; with
@@ -74,3 +76,6 @@ the copy enables, the trunk split that was not taken, the routes of
 ``obt_top16`` over its near tiles, and ``make signoff`` on a clean clone of
 ``7e69018`` (``runs/17_power_recovery.rst``). Its routes' DRC column is the
 router's count when it was stopped.
+Run 18 is ``make ci`` with coverage, ``obt_top16``'s function and early
+runs and the placed tile's equivalence added, on a clean clone of
+``3570d2e``: 21 of 21 steps in 966 s (``runs/18_ci_checks.rst``).
